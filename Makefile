@@ -27,8 +27,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_ODB ?= $(RESULTS)/2_1_floorplan.odb
 CHECK_FLOORPLAN = $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place cts route final eco views signoff loop-slack scan-shift-sim \
-	scan-shift-sim-selftest physical-targets physical-targets-selftest ci-flow early check-floorplan check-floorplan-selftest synth-units clean-flow
+.PHONY: synth floorplan place cts route final eco views handoff check-handoff handoff-selftest signoff loop-slack scan-shift-sim \
+	scan-shift-sim-selftest physical-targets physical-targets-selftest worst-paths ci-flow early check-floorplan check-floorplan-selftest synth-units clean-flow
 
 synth:
 	$(ORFS) synth
@@ -65,15 +65,53 @@ eco: final
 views: eco
 	$(ORFS) -f flow/report.mk tnr-views
 
+# Hand-off views of the signed-off database, with sign-off's parasitics,
+# then the check that reads them as the chip would
+HANDOFF_DIR     = $(BUILD)/handoff
+HANDOFF_RUN    ?= signoff-e2b
+HANDOFF_SCRATCH = $(BUILD)/handoff_check
+CHECK_HANDOFF   = HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME) \
+	$(OPENROAD) -exit -no_init -no_splash scripts/check_handoff.tcl
+handoff: eco
+	$(ORFS) -f flow/report.mk tnr-handoff RESULTS_DIR=$(abspath $(RESULTS)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+		HANDOFF_RUN=$(HANDOFF_RUN) TNR_HANDOFF_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics
+	$(MAKE) --no-print-directory check-handoff
+
+check-handoff:
+	HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) $(CHECK_HANDOFF)
+
+# Show that the check fails on a pin moved to the wrong edge and on a north
+# budget raised from 310 to 800 ps. Both runs must fail, and the good views
+# must pass.
+HANDOFF_SELFTEST = $(BUILD)/handoff_selftest
+handoff-selftest:
+	mkdir -p $(HANDOFF_SELFTEST)
+	python3 flow/scripts/handoff_move_pin.py $(HANDOFF_DIR)/tnr_top.lef raw_valid > $(HANDOFF_SELFTEST)/moved_pin.lef
+	sed 's/^input_ns = \[0\.0, 0\.310\]$$/input_ns = [0.0, 0.800]/' signoff/tnr.limits.toml > $(HANDOFF_SELFTEST)/tnr.limits.toml
+	grep -q '^input_ns = \[0.0, 0.800\]$$' $(HANDOFF_SELFTEST)/tnr.limits.toml
+	HANDOFF_SCRATCH=$(HANDOFF_SELFTEST)/good $(CHECK_HANDOFF) > $(HANDOFF_SELFTEST)/good.log || { cat $(HANDOFF_SELFTEST)/good.log; exit 1; }
+	@echo "handoff-selftest: the good views pass"
+	if HANDOFF_SCRATCH=$(HANDOFF_SELFTEST)/moved_pin HANDOFF_LEF=$(HANDOFF_SELFTEST)/moved_pin.lef \
+		$(CHECK_HANDOFF) > $(HANDOFF_SELFTEST)/moved_pin.log; then \
+		echo "handoff-selftest: the moved pin was not caught"; exit 1; fi
+	grep '^FAIL  pin_edges' $(HANDOFF_SELFTEST)/moved_pin.log
+	if HANDOFF_SCRATCH=$(HANDOFF_SELFTEST)/budget \
+		HANDOFF_LIMITS="$(HANDOFF_SELFTEST)/tnr.limits.toml signoff/tnr.toml" \
+		$(CHECK_HANDOFF) > $(HANDOFF_SELFTEST)/budget.log; then \
+		echo "handoff-selftest: the raised north budget was not caught"; exit 1; fi
+	grep '^FAIL  budget_SS_setup' $(HANDOFF_SELFTEST)/budget.log
+	@echo "handoff-selftest: both bad inputs fail"
+
 # Sign-off and the project's own checks on the final layout. Every step
 # runs, and the target fails if any of them does.
 FINAL_ODB     = $(RESULTS)/7_eco.odb
+SIGNOFF_FLAGS ?= --record
 FINAL_NETLIST = $(RESULTS)/7_eco.v
 FINAL_SPEF    = $(RESULTS)/7_eco.spef
 STITCH_LOG    = $(BUILD)/logs/asap7/tnr/base/3_3_place_gp.log
 signoff: eco
 	@status=0; \
-	signoff run signoff/tnr.toml -j $(NUM_CORES) -D results=$(RESULTS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/tnr.toml -j $(NUM_CORES) -D results=$(RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory loop-slack || status=1; \
 	scripts/fourstate_sim.sh || status=1; \
 	$(MAKE) --no-print-directory scan-shift-sim || status=1; \
@@ -105,6 +143,32 @@ scan-shift-sim-selftest:
 
 physical-targets:
 	FLOW_HOME=$(FLOW_HOME) scripts/physical_targets $(FINAL_ODB) $(FINAL_SPEF) $(FINAL_SPEF)
+
+# Worst paths of the final netlist with sign-off's parasitics, setup at SS
+# and hold at FF, one session a mode and corner
+WORST_PATHS_DIR ?= $(BUILD)/worst_paths
+WORST_PATHS     ?= runs/signoff-e2b/paths.txt
+WORST_PATHS_RUN ?= E2b database (7_eco.v) with the parasitics of sign-off run signoff-e2b
+worst-paths:
+	mkdir -p $(WORST_PATHS_DIR)
+	for mode in func shift capture; do \
+		for corner in SS FF; do \
+			echo "worst-paths: $$mode at $$corner"; \
+			FLOW_HOME=$(FLOW_HOME) PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_NETLIST=$(FINAL_NETLIST) \
+				PATHS_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef PATHS_LIBERTY_COPIES=$(abspath $(SIGNOFF_OUT))/liberty \
+				PATHS_REPORT=$(WORST_PATHS_DIR)/$${mode}_$$corner.txt \
+				sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/worst_paths.tcl \
+				> $(WORST_PATHS_DIR)/$${mode}_$$corner.log 2>&1; \
+			status=$$?; grep '^worst_paths:' $(WORST_PATHS_DIR)/$${mode}_$$corner.log; \
+			test $$status -eq 0 -a -s $(WORST_PATHS_DIR)/$${mode}_$$corner.txt || \
+				{ grep -E '^Error' $(WORST_PATHS_DIR)/$${mode}_$$corner.log; echo "worst-paths: FAIL"; exit 1; }; \
+		done; \
+	done
+	{ echo "# Worst paths of the $(WORST_PATHS_RUN)"; \
+	  echo "# Written by make worst-paths (scripts/worst_paths.tcl, OpenSTA)"; \
+	  for mode in func shift capture; do for corner in SS FF; do \
+		echo; cat $(WORST_PATHS_DIR)/$${mode}_$$corner.txt; done; done; } > $(WORST_PATHS)
+	@echo "worst-paths: wrote $(WORST_PATHS)"
 
 # The placed database has no clock tree and must fail, as must a missing SPEF.
 PHYSICAL_SELFTEST = $(BUILD)/physical_targets_selftest

@@ -1,81 +1,403 @@
 Hungerford-TNR integration notes
 ================================
 
-Hungerford-TNR is delivered as one flat ASAP7 macro, ``tnr_top``, with GDS, LEF,
-Liberty, netlist, SPEF and SDC views built by ``make views``. The chip carries two
-instances, one per ISP pipe, and they share nothing but supplies.
+.. |release| replace:: signoff-e2b
+.. |eco| replace:: E2b
+.. |checks| replace:: K1
 
-Placement in the chip
+Hungerford-TNR is delivered as one flat ASAP7 hard macro, ``tnr_top``, with an
+outline of 323.136 x 85.320 um. The chip carries two instances, one per ISP
+pipe. The instances share nothing but the supplies, so each one needs separate
+clocks, resets, APB port and scan ports.
+
+Most figures on this page come from two runs on the database of run |eco|.
+Run |release| is the complete sign-off run, and run |checks| ran the project
+scripts (physical targets, scan shift, loop slack). Both are recorded in
+``runs/README.rst``.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/tnr/handoff/`` from the database
+``7_eco`` of run |eco|, which run |release| signed off. The database was built
+from the RTL of commit c0c4479, with the flow of commit 699802a up to detailed
+routing and the ECO stage of commit 65f7ce0. ``MANIFEST.json`` in the folder
+records the commit, the run and a checksum of every file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``tnr_top.gds``
+     - layout, with an empty cell in place of each SRAM
+   * - ``tnr_top.lef``
+     - abstract with pins and an obstruction on M1 to M9 over the whole outline
+   * - ``tnr_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of ``func`` at each corner
+   * - ``tnr_top.v``
+     - netlist without supply pins
+   * - ``tnr_top_pg.v``
+     - netlist with supply pins and every physical cell, for LVS
+   * - ``tnr_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the sign-off run (the kit has one set of extraction rules,
+       so the three are the same)
+   * - ``tnr_top_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - flat constraints of each mode, written from ``constraints/mode_*.sdc``
+
+Each Liberty view is written by ``write_timing_model`` for one corner at a
+time, with the clocks propagated through the built tree and the port drivers
+removed.
+The views give the shortest and longest insertion delay of ``clk`` and ``pclk``
+(``min_clock_tree_path`` and ``max_clock_tree_path``), but the port budgets
+count from the mean insertion given under Clocks. They cover ``func`` only,
+so time ``shift`` and ``capture`` from the netlist, the SPEF and the mode
+constraints. The Liberty and LEF views are derived after sign-off and were not
+judged by it.
+
+Placing the instances
 ---------------------
 
-The outline is four times as wide as it is tall. Place the block between the raw
-front end to the north and the demosaic stage and stripe DMA to the south.
+Place each instance in R0 or MY. In R0 the raw and vector pins face north
+towards the raw front end, and the history and fused pins face south towards
+the demosaic stage and stripe DMA. MY keeps that arrangement and moves the APB,
+clock, reset and scan pins to the east edge. MX and R180 would put the raw pins
+on the south edge. Do not rotate the block by 90 degrees, because its pins and
+wiring would then run against the preferred directions of the kit.
+
+The block uses every metal layer of the kit. Signals are routed on M2 to M7
+(clock nets on M5 to M7), and the power grid uses M1, M2 and M5 to M9. The
+abstract LEF therefore blocks M1 to M9 over the outline, and no chip wire may
+cross an instance. Route chip signals around the block and connect the chip
+grid to the M9 straps (see Power).
+
+Every shape of the block lies inside its outline. Its cells stay in the core,
+which is inset 2.16 um on every side, but its signal wiring also runs in that
+margin and comes up to the outline in places, not only at the pins. Keep chip
+cells and wires outside the outline by at least the spacing rule of each layer,
+and leave room beside each pin group for the chip wires that reach it. The
+block sets no wider halo, and the merged layout must pass the chip DRC run.
+
+Pins
+----
+
+Signal pins sit on the outline, packed at a 96 nm pitch in the groups below.
+Positions are in um from the lower left corner of the outline in R0, taken
+from the database of run |eco|.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - pins
+     - layer
+     - position
    * - north
-     - ``raw_*``, ``mv_*`` (over the central region)
+     - ``raw_*``, ``mv_*``
+     - M5
+     - x = 161.196 to 163.596
    * - south
-     - ``hist_*`` (under the history band), ``fused_*`` (at the east end)
+     - ``hist_*``
+     - M5
+     - x = 180.396 to 185.196
+   * - south
+     - ``fused_*``
+     - M5
+     - x = 281.004 to 282.348
    * - west
-     - ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``apb_*`` (except ``apb_addr[1:0]``), ``clk``, ``pclk``, ``rst_n``,
+       ``presetn``, ``scan_en``, ``scan_out[7:0]``
+     - M4
+     - y = 37.356 to 46.092
+   * - west
+     - ``scan_in[7:0]``, ``apb_addr[1:0]``
+     - M4
+     - y = 83.628 to 84.492
 
-Signal pins are on M4 and M5. The block routes signals on M1 to M7 and has its
-power straps on M8 and M9, so the chip grid can cross it on M9 and above. Keep
-chip signals off M1 to M7 over the block.
+``apb_addr[1:0]`` are not decoded, so you can tie them low.
 
 Clocks
 ------
 
-``clk`` runs at 889 ps and ``pclk`` at 10 ns, with no phase relation. The ``clk``
-pin feeds a root at the centre of the block through an unloaded route, so the
-block's insertion delay is the same for registers at both ends. Port budgets count
-from the mean clock arrival at the registers (the Liberty view carries it).
+``clk`` runs at 889 ps and ``pclk`` at 10 ns, with no phase relation between
+them. Both pins are on the west edge. The ``clk`` pin feeds the root buffer of
+its tree at the centre of the block, so registers at both ends see about the
+same insertion delay. The ``pclk`` tree is delayed at its root so that its mean
+arrival is no earlier than that of ``clk``, because the test modes time both
+clocks together.
+
+The insertion delays below were measured by ``scripts/physical_targets`` in
+run |checks|, from the clock pin to the register clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - mean insertion at SS (range)
+     - mean insertion at FF (range)
+   * - ``clk``
+     - 889 ps
+     - 379.8 ps (342.7 to 428.1)
+     - 229.1 ps (205.3 to 256.8)
+   * - ``pclk``
+     - 10 ns
+     - 437.3 ps (415.3 to 451.9)
+     - 255.9 ps (237.8 to 266.5)
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers inside the
+block, not from the clock pin. An input with a budget of 310 ps must be stable
+at its pin no later than 310 ps after the clock edge reaches that mean, and it
+must not change before the edge (the minimum is 0). An output budget is the
+time left outside the block, from the pin to a capture register whose clock is
+also taken at the mean arrival. The spread of the port registers around the
+mean is already inside the timing of the block.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
-     - budget outside the block, each way
+     - ports
+     - clock
+     - budget outside the block in ``func``
    * - raw pixels and motion vectors
+     - ``raw_*``, ``mv_*``
+     - ``clk``
      - 310 ps
    * - history
+     - ``hist_*``
+     - ``clk``
      - 490 ps
    * - fused output
+     - ``fused_*``
+     - ``clk``
      - 360 ps
    * - APB
+     - ``apb_*``
+     - ``pclk``
      - 5 ns
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``, and ``pclk`` for ``scan_in[1:0]`` and ``scan_out[0]``
+     - 300 ps
 
-Each budget applies to both directions of an interface, because the ready signal
-returns to the same neighbour over the same distance. Drive every input from a
-cell at least as strong as BUFx2 and load each output with at most 10 fF.
+Each budget applies to both directions of an interface, because the ready
+signal returns to the same neighbour over the same distance. In ``shift`` and
+``capture`` every port has 5 ns, half the test clock. Drive every input from a
+cell at least as strong as ``BUFx2_ASAP7_75t_R`` and load each output with at
+most 10 fF, as the block was signed off with these.
+
+Balance the chip clock tree so that the neighbour registers of each interface
+are clocked at the same time as the mean register inside the block. The
+``clk`` pin of an instance must therefore be reached earlier than those
+neighbours by the mean insertion delay in the table. A neighbour clocked d
+later than the mean takes d from every input budget and from the hold margin
+of every output. A neighbour clocked d earlier takes d from every output
+budget and from the hold margin of every input.
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous and active low. Each is synchronised
-inside the block, and its clock must run while it is asserted and for three
-clocks after. A core reset alone clears the data path and returns the active
-settings to their defaults, and all three sources must then restart at the first
-transfer of a frame, with their start markers. An APB reset alone returns the
-registers to their defaults and leaves the core running. The interface
-description (section Resets) gives the details.
+``rst_n`` resets the core (``clk`` domain) and ``presetn`` the APB registers
+(``pclk`` domain). Both are active low and asynchronous at the pin. Each enters
+a two-flop synchroniser (``u_core_reset`` and ``u_apb_reset``) built from plain
+flip-flops, and the reset beyond it is synchronous. No flip-flop in the block
+has an asynchronous reset.
+
+A reset acts from the third edge of its clock after the pin falls until the
+third edge after it rises, and the port outputs follow one clock later. Its
+clock must run while it is asserted and for three clocks after the release. A
+reset pulse that spans no rising edge of its clock is lost. Until the reset has
+acted the port outputs are unknown, so ignore ``raw_ready``, ``mv_ready``,
+``hist_ready``, ``fused_valid`` and ``fused_sof`` until ``rst_n`` has been low
+for four ``clk`` cycles, and ``apb_ready`` and ``apb_slverr`` until
+``presetn`` has been low for four ``pclk`` cycles.
+
+Bring up each instance in this order:
+
+#. Start ``clk`` and ``pclk`` with ``rst_n`` and ``presetn`` low, and hold
+   both resets low for at least four cycles of each clock.
+#. Release both resets.
+#. Program the shadow bank over APB, write 1 to COMMIT and poll COMMIT until it
+   reads 0.
+#. Start the raw, vector and history streams, each with its start marker on
+   its first transfer.
+
+**Core reset alone.** The pipeline, the buffer pointers, the vector buffer, the
+ghost state and the output FIFO are cleared, and the active bank returns to its
+defaults until the next commit. ``raw_ready``, ``mv_ready``, ``hist_ready`` and
+``fused_valid`` stay low while the reset acts. The APB registers keep their
+values, and a pending commit is taken as soon as the reset ends. Each input port
+then discards transfers until one that carries its start marker, so all three
+sources must abandon their streams and restart at the first transfer of a
+frame. A source that does not restart leaves the ports a frame apart.
+
+**APB reset alone.** A pending commit is withdrawn first, and the shadow bank
+returns to its defaults two ``pclk`` cycles later. ``apb_ready`` stays low
+until then, so a transfer started meanwhile waits a few cycles and then
+completes. The core goes on with its active bank, which holds either the old
+settings or the whole shadow bank from before the reset, never a mix. Commit
+again after an APB reset if software cannot tell whether the commit was made.
 
 Test modes
 ----------
 
-``scan_en`` is held low in functional operation. In ``shift`` mode it is high and
-both clocks run at 10 ns, and in ``capture`` mode it is low at the same clock
-rate. There are eight chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain
-inverts, because the scan flip-flop has only an inverting output. The SRAM chip
-enables are forced low while ``scan_en`` is high.
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``clk``
+     - ``pclk``
+   * - ``func``
+     - 0
+     - 889 ps
+     - 10 ns, asynchronous
+   * - ``shift``
+     - 1
+     - 10 ns test clock
+     - the same test clock
+   * - ``capture``
+     - 0
+     - 10 ns
+     - 10 ns
+
+In ``shift`` every clock gate is open through its test enable, and the SRAM
+chip and write enables are held low, so the memories keep their contents. Drive
+``clk`` and ``pclk`` of an instance from the same test clock in ``shift``,
+because the block is timed there with both pins switching together (run
+|release|: hold +7.8 ps at SS and +7.3 ps at FF). No mode times a change of
+``scan_en``, so switch it while the clocks are stopped or several test clocks
+before the first shift or capture edge.
+
+There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. The lengths
+come from the stitch step of the flow that built the database of run |eco|, and
+the shift simulation of run |checks| passed on all eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flip-flops
+     - clock domains, in shift order
+     - at ``scan_out``
+   * - 0
+     - 1,090
+     - ``pclk``
+     - same polarity
+   * - 1
+     - 1,090
+     - 61 ``pclk``, lockup latch ``scan_lockup_1``, 1,029 ``clk``
+     - same polarity
+   * - 2, 3
+     - 1,090
+     - ``clk``
+     - same polarity
+   * - 4 to 7
+     - 1,089
+     - ``clk``
+     - inverted
+
+The ASAP7 scan flip-flop (SDFH) has only the inverting output QN, and the
+stitch connects the QN of each flip-flop to the SI of the next. Every flip-flop
+therefore inverts the bit it passes on, while the lockup latch and the buffers
+along the chain do not. The bit that reaches the n-th flip-flop of a chain has
+been inverted n - 1 times, and at ``scan_out`` it has been inverted once per
+flip-flop of the chain. Chains 0 to 3 hold an even number of flip-flops and
+return each bit unchanged, and chains 4 to 7 hold an odd number and return it
+inverted. A bit applied at ``scan_in`` before rising edge k appears at
+``scan_out`` after edge k + L - 1, where L is the chain length.
+
+The lockup latch in chain 1 shares the clock of the last ``pclk`` flip-flop
+before it and is transparent while that clock is low. It takes the new bit half
+a test period after the launching edge and holds it through the next edge, so
+the hop into the ``clk`` domain tolerates skew well under half the test
+period. No
+scan DEF or test protocol file is delivered, so take the chain order from the
+netlist.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, with straps on M8 and M9. The static
-drop inside the block is held to 3% of the supply, which is the whole budget, so
-the chip grid must feed the M9 straps directly above the block.
+The block has one supply pair, VDD and VSS. Its pins are 15 M9 straps per net,
+1.6 um wide, from y = 2.151 to 83.169 um. In R0 the VSS straps are centred at
+x = 7.16 + 21.6k um and the VDD straps at x = 17.96 + 21.6k um, for k = 0 to 14.
+The LEF also gives the M8 straps beneath them as pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch of a pair (um)
+   * - M1, M2
+     - rails on the cell rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, and seven pairs across each SRAM to its M4 supply pins
+     - 0.12
+     - 5.4 (2.16 over an SRAM)
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps that carry the current from M8 down to M6
+     - 0.544
+     - 10.8
+   * - M8
+     - main straps
+     - 1.6
+     - 10.8
+   * - M9
+     - main straps and pins
+     - 1.6
+     - 21.6
+
+Run |release| found a static drop of 2.16% (15.1 mV) on VSS and 1.39% (9.7 mV)
+on VDD at 0.70 V, against a bar of 3% per rail, with 40.5 mW of workload power
+at TT. The analysis fed each net at 16 ideal points on its M9 straps, on every
+other strap at y = 20 and 60 um, which stand for your grid. The 3% is the whole
+budget of a rail, so your grid may add at most 0.84% (5.9 mV) on VSS and 1.61%
+(11.3 mV) on VDD between the supply and these points. It must also reach the
+M9 straps at least as densely, or the drop inside the block will rise.
+
+SRAM model
+----------
+
+The nine SRAMs are ``fakeram_256x64`` macros from the ORFS ASAP7 platform. The
+macro is an abstract view only. It has a LEF with pins and blockages, one
+typical Liberty view (0.7 V, 25 C) that serves every corner, and a behavioural
+model (``tb/models/fakeram_256x64.v``) for simulation. Every figure that rests
+on it is therefore an estimate:
+
+* timing through the SRAMs at SS and FF, where the typical arcs carry a 10%
+  derate each way;
+* the SRAM power (18.8 mW of the 40.5 mW in run |release|), to which sign-off
+  adds 1.5 mW a macro over the Liberty figure, and the drop that this current
+  causes;
+* the layout, which has an empty cell for each SRAM, so DRC and LVS stop at
+  the macro outline.
+
+A real memory must replace the model before tape-out, and the block must then
+be built and signed off again.
+
+Known limits
+------------
+
+* The margins are thin. Run |release| has setup +7.0 ps at SS and hold +7.3 ps
+  at FF, and the ``clk`` tree spreads 85.4 ps at SS (run |checks|).
+* Two of 235 ``clk`` port registers lie more than the 30 ps that the
+  architecture allows from the mean arrival at SS, the worst being
+  ``u_core_reset.stage1`` at +32.4 ps (run |checks|). Sign-off allows 44.45 ps
+  and passes, and the port budgets above already include this spread.
+* The signed-off database comes from threshold swaps alone (run |eco|). The
+  ECO step that repairs with new cells and routes again was stopped and is off
+  by default.
+* ``make signoff`` has not been run through from a clean checkout in one
+  command. Its stages were run one by one from committed files.

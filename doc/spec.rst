@@ -336,36 +336,75 @@ at under 20% of the cells against the limit of 35%.
 Size
 ----
 
+The plan below was made before the RTL. The synthesised counts come from
+``make synth-units`` (run U1), which keeps each unit as its own module, at
+``MAC_UNITS`` 26 on the frozen RTL. The flat synthesis that the layout uses
+(runs S3 and S4) has 50,112 cells, 9.7% fewer than the sum of the units,
+because it merges equal registers and optimises across unit boundaries.
+
 .. list-table::
    :header-rows: 1
 
    * - unit
      - planned cells
-   * - MAC array (28 units)
+     - synthesised cells (U1)
+   * - MAC array (planned at 28 units, built with 26)
      - 16,000
-   * - weight banks and APB registers
+     - 21,063
+   * - weight banks and APB registers (``u_registers``, ``u_active``)
      - 5,500
-   * - requantisation
+     - 7,713
+   * - requantisation (five ``tnr_requantise``)
      - 2,500
+     - 1,204
    * - kernel apply
      - 7,500
+     - 5,584
    * - blend, residual and ghost state
      - 2,000
+     - 2,091
    * - line buffer control and window
      - 4,500
+     - 6,956
    * - history band control, bank multiplexer
      - 3,000
+     - 2,251
    * - motion-vector buffer
      - 2,000
+     - 3,320
    * - output FIFO, scheduler and control
      - 2,000
+     - 1,202
+   * - pipeline stage registers and operand selection (``tnr_pipeline`` outside its units)
+     - in the rows above
+     - 4,071
    * - synchronisers, clock gates, other
      - 1,500
+     - 25
    * - total
      - 46,500
+     - 55,475 (flat: 50,112)
 
-The first synthesis counts the cells, and ``MAC_UNITS`` is then set within its
-range to come nearest 48,000. The counts measured are in the run records.
+The estimate was low, and the function is as specified. Four units came out
+above their plan:
+
+* The MAC array keeps its own operand and clear registers in every unit and
+  forms each product as two 8x4 products that the accumulate step adds. These
+  were added to meet timing after placement (runs P1 to P3), where merged
+  operand registers drove 41 multipliers each.
+* The weight banks hold every coefficient twice, once in the APB shadow bank
+  and once in the active bank (about 1,100 flip-flops each), with the APB read-back
+  multiplexer on the shadow bank.
+* The line buffer registers its data-ready and last-row tests a clock ahead,
+  gives each window row its own copy of the head register, and holds two words
+  in its write buffer (run B2), on top of the 432 window and 576 slot
+  flip-flops.
+* The motion-vector buffer holds its 64 vectors of 8 bits in flip-flops, with
+  their write decode and read multiplexer.
+
+``MAC_UNITS`` is at the bottom of its range, so the block cannot come nearer the
+48,000 of the plan without cutting function. The floorplan below is sized from
+the flat synthesis.
 
 Floorplan
 ---------
@@ -444,6 +483,22 @@ block about 90 ps from the mean. Clock wires use M5 and above with a non-default
 rule. The SRAM clock pins hang on the register tree about 50 ps ahead of their
 registers, which eases their hold time and costs no setup because their address
 paths have slack.
+
+The skew target follows from the port window and the timing budget. A port
+register may lie 30 ps either side of the mean, and the rest of the tree is held
+to the same 60 ps, so every pair of ``clk`` registers lies within 60 ps of each
+other at SS and at FF. A register-to-register path then keeps at least
+``692 - 60 = 632`` ps for logic and wire, which covers the longest path
+estimate of Timing budgets (the MAC multiply at 450 ps) with room for wire. The
+physical-target script fails a clock whose skew at either corner exceeds 60 ps.
+
+The tree builder balances each gated branch on its own and places the clock gate
+as a single sink above it, so gated branches can land far apart (68 ps in run G2).
+After the tree is built, each gated branch is brought to the mean arrival of the
+ungated registers: an early branch gets pad buffers ahead of its gate, and a late
+one is fed from an earlier net of the ungated tree. Repair is then kept off every
+tree cell, since repair that swaps tree buffers to a faster flavour moved whole
+branches by up to 21 ps.
 
 After the tree is built, the flow clones any tree buffer whose sinks see
 arrivals more than 25 ps apart, so that no branch keeps far-flung sinks on one

@@ -79,11 +79,12 @@ export MAX_ROUTING_LAYER     = M7
 
 # Clock tree
 # The tree builder gets its buffers and its own rule off. The post-tree
-# script rereads the SDC, delays pclk to the arrival of clk, splits tree nets
-# whose sinks see arrivals more than TNR_CLOCK_SPLIT_SPREAD_PS apart, hangs
-# the SRAM gates, moves port registers that lie off the mean arrival to other
-# taps, repairs at both corners and then puts the clock nets on a rule of
-# double spacing.
+# script rereads the SDC, splits tree nets whose sinks see arrivals more than
+# TNR_CLOCK_SPLIT_SPREAD_PS apart, builds each gated branch to the latency of
+# the ungated registers within TNR_GATE_TOLERANCE_PS, delays pclk to the
+# arrival of clk, hangs the SRAM gates, moves port registers that lie off the
+# mean arrival to other taps, repairs at both corners and then puts the clock
+# nets on a rule of double spacing.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -96,6 +97,8 @@ export TNR_SRAM_PAD_BUFFER   = BUFx2_ASAP7_75t_R
 export TNR_ROOT_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export TNR_PORT_CLOCK_TOLERANCE_PS = 8
 export TNR_CLOCK_SPLIT_SPREAD_PS = 25
+export TNR_GATE_TOLERANCE_PS = 10
+export TNR_GATE_PAD_PS       = 30
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 20
 export TNS_END_PERCENT       = 10
@@ -112,12 +115,12 @@ export TNR_ECO_HOLD_MARGIN_PS = 5
 export TNR_ECO_PORT_LIMIT_PS = 30
 export TNR_ECO_SETUP_TARGET_PS = 2
 
-# The ECO's first step (eco.tcl: repair with new cells, a port leaf moved up
-# its tree, incremental routing) is left out by default: on R2 its
-# incremental detailed route had run 45 minutes, still at its second pass,
-# when it was stopped (run E2). The second step (eco_vt.tcl) swaps
-# threshold flavours and needs no routing.
-export TNR_ECO_REROUTE ?= 0
+# The ECO's first step (eco.tcl) repairs with new cells, moves the leaf of a
+# late port register up its tree and reroutes only the nets it touched. The
+# router then sees every other routed net as fixed, which took its route from
+# 45 minutes, stopped unfinished (run E2), to under five (run E3). The second
+# step (eco_vt.tcl) swaps threshold flavours and needs no routing.
+export TNR_ECO_REROUTE ?= 1
 
 # Global route
 # The summary feeds the gate in front of detailed routing: no overflow, and

@@ -60,6 +60,9 @@ tnr-eco:
 	klayout -zz -r $(TNR_SCRIPTS)/layout_metal_png.py -rd gds=$(RESULTS_DIR)/7_eco.gds \
 		-rd png=$(REPORTS_DIR)/7_eco.png -rd width=1600
 	test -s $(REPORTS_DIR)/7_eco.png
+	$(OPENROAD_CMD) -no_splash -python $(TNR_SCRIPTS)/floorplan_png.py $(RESULTS_DIR)/7_eco.odb \
+		$(REPORTS_DIR)/7_eco_floorplan.png 1600
+	test -s $(REPORTS_DIR)/7_eco_floorplan.png
 
 # Liberty views at each corner and the abstract LEF
 .PHONY: tnr-views
@@ -69,3 +72,45 @@ tnr-views:
 		test -s $(RESULTS_DIR)/$(DESIGN_NAME)_$$corner.lib || exit 1; \
 	done
 	test -s $(RESULTS_DIR)/$(DESIGN_NAME).lef
+
+# Hand-off views of the signed-off database
+# Sign-off's parasitics are copied first and every later session reads the
+# copies. Each Liberty view is written in a session of its own, because with
+# several corners loaded the fast view would take the slow clock-to-output.
+# TT takes the platform's typical libraries.
+HANDOFF_DIR  ?= $(WORK_HOME)/handoff
+HANDOFF_LOGS ?= $(WORK_HOME)/handoff_logs
+HANDOFF_RUN  ?= signoff-e2b
+HANDOFF_LIBS  = TYP_LIB_FILES="$(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)"
+.PHONY: tnr-handoff
+tnr-handoff:
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	for corner in SS TT FF; do \
+		cp $(TNR_HANDOFF_SPEF_DIR)/$$corner.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.spef || exit 1; \
+	done
+	for view in slow:SS typ:TT fast:FF; do \
+		corner=$${view%:*}; label=$${view#*:}; echo "handoff: Liberty at $$label"; \
+		CORNERS=$$corner $(HANDOFF_LIBS) TNR_VIEWS_DIR=$(HANDOFF_DIR) TNR_VIEWS_LABEL=$$label \
+			TNR_VIEWS_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$label.spef \
+			$(OPENROAD_CMD) -no_splash -log $(HANDOFF_LOGS)/views_$$label.log $(TNR_SCRIPTS)/views.tcl > /dev/null || exit 1; \
+		grep '^views:' $(HANDOFF_LOGS)/views_$$label.log; \
+		test -s $(HANDOFF_DIR)/$(DESIGN_NAME)_$$label.lib || exit 1; \
+	done
+	test -s $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD_CMD) -no_splash -log $(HANDOFF_LOGS)/netlist.log \
+		$(TNR_SCRIPTS)/handoff_netlist.tcl > /dev/null
+	grep '^handoff:' $(HANDOFF_LOGS)/netlist.log
+	for mode in func shift capture; do \
+		echo "handoff: flat constraints of $$mode"; \
+		CORNERS="slow typ fast" $(HANDOFF_LIBS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode \
+			$(OPENROAD_CMD) -no_splash -log $(HANDOFF_LOGS)/sdc_$$mode.log $(TNR_SCRIPTS)/handoff_sdc.tcl > /dev/null || exit 1; \
+		grep '^handoff:' $(HANDOFF_LOGS)/sdc_$$mode.log; \
+		test -s $(HANDOFF_DIR)/$(DESIGN_NAME)_$$mode.sdc || exit 1; \
+	done
+	cp $(RESULTS_DIR)/7_eco.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	klayout -zz -r $(TNR_SCRIPTS)/handoff_gds.py -rd gds=$(HANDOFF_DIR)/$(DESIGN_NAME).gds \
+		-rd out=$(HANDOFF_LOGS)/gds_cells.txt
+	cat $(HANDOFF_LOGS)/gds_cells.txt
+	python3 $(TNR_SCRIPTS)/handoff_files.py --dir $(HANDOFF_DIR) --design $(DESIGN_NAME) --run $(HANDOFF_RUN) \
+		--database $(RESULTS_DIR)/7_eco.odb --gds-cells $(HANDOFF_LOGS)/gds_cells.txt

@@ -83,7 +83,8 @@ result [expr {$share <= 35.0 ? "PASS" : "FAIL"}] [format "SLVT share %.1f%% of %
 
 # Skew and insertion delay of each clock
 # Each register's arrival is taken halfway between its early and late
-# arrival, as the port budgets count it.
+# arrival, as the port budgets count it. The tree holds every register
+# pair within 60 ps, twice the port registers' window.
 set means {}
 foreach clock {clk pclk} {
   set arrivals {}
@@ -102,8 +103,10 @@ foreach clock {clk pclk} {
     result FAIL "$clock has no built tree (mean arrival $mean ps)"
     continue
   }
-  result INFO [format "%s %s: %d registers, insertion delay %.1f ps mean (%.1f to %.1f), skew %.1f ps" \
-    $clock $corner [llength $arrivals] $mean $low $high [expr {$high - $low}]]
+  set skew [expr {$high - $low}]
+  result [expr {$skew <= 60.0 ? "PASS" : "FAIL"}] \
+    [format "%s %s: %d registers, insertion delay %.1f ps mean (%.1f to %.1f), skew %.1f ps (limit 60 ps)" \
+    $clock $corner [llength $arrivals] $mean $low $high $skew]
 }
 
 # Port registers against the mean

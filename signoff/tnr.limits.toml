@@ -76,3 +76,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 995
+
+# Outline fixed at RTL freeze: a 318.816 x 81.000 um core at 53% utilization
+# and a 323.136 x 85.320 um die, never grown
+[[goal]]
+figure = "die_area_um2"
+max = 27570

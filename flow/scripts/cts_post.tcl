@@ -5,6 +5,7 @@ source $::env(TNR_SCRIPTS)/clock_report.tcl
 source $::env(TNR_SCRIPTS)/stage_summary.tcl
 source $::env(TNR_SCRIPTS)/clock_balance.tcl
 source $::env(TNR_SCRIPTS)/port_clock.tcl
+source $::env(TNR_SCRIPTS)/gate_balance.tcl
 
 # Time ports against the built tree
 # The port delays take a register near the mean arrival as their reference
@@ -17,14 +18,6 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -forma
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 \
   >> $::env(REPORTS_DIR)/4_cts_worst_before_repair.rpt
 
-# Delay pclk to the arrival of clk
-# Shift times both clocks together, so a pclk tree that arrives early fails
-# hold on every pclk to clk path: the pclk tree arrived 106 ps before clk
-# and missed hold by up to 91 ps (run signoff-first). pclk is delayed until
-# its mean arrival is no earlier than clk's.
-balance_clock_root pclk clk $::env(TNR_ROOT_DELAY_BUFFER) 0.0
-global_connect
-
 # Return the late arrival at a pin in ps
 proc late_arrival {pin} {
   return [get_property $pin arrival_max_rise]
@@ -32,6 +25,26 @@ proc late_arrival {pin} {
 
 # Split clock nets whose sinks lie far apart
 split_clock_nets clk $::env(TNR_CLOCK_SPLIT_SPREAD_PS) 4 2
+
+# Build the gated branches of clk to a common latency
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set changed [balance_clock_gates clk $::env(TNR_SRAM_PAD_BUFFER) $::env(TNR_SRAM_CLOCK_BUFFER) \
+    $::env(TNR_GATE_TOLERANCE_PS) $::env(TNR_GATE_PAD_PS) 100.0 0.3]
+  if {!$changed} {
+    break
+  }
+}
+estimate_parasitics -placement
+balance_clock_gates clk $::env(TNR_SRAM_PAD_BUFFER) $::env(TNR_SRAM_CLOCK_BUFFER) 1e9 1e9 0.0 0.0
+
+# Delay pclk to the arrival of clk
+# Shift times both clocks together, so a pclk tree that arrives early fails
+# hold on every pclk to clk path: the pclk tree arrived 106 ps before clk
+# and missed hold by up to 91 ps (run signoff-first). pclk is delayed until
+# its mean arrival is no earlier than clk's.
+balance_clock_root pclk clk $::env(TNR_ROOT_DELAY_BUFFER) 0.0
+global_connect
 
 # Measure the registers of clk
 set register_sum 0.0
@@ -139,37 +152,6 @@ proc hang_feed {feed tap dbu} {
   $feed setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 }
 
-# Add a pad buffer in front of a gate's clock pin, or take the last one out
-proc add_pad {block gate master} {
-  set clock_pin [$gate findITerm CLK]
-  set net [$clock_pin getNet]
-  set index [llength [$block getInsts]]
-  set pad [odb::dbInst_create $block $master "[$gate getName]_pad_$index"]
-  $pad setLocation {*}[$gate getLocation]
-  $pad setPlacementStatus PLACED
-  set pad_net [odb::dbNet_create $block "[$gate getName]_pad_clock_$index"]
-  $pad_net setSigType CLOCK
-  $clock_pin disconnect
-  [$pad findITerm A] connect $net
-  [$pad findITerm Y] connect $pad_net
-  $clock_pin connect $pad_net
-}
-
-proc remove_pad {block gate} {
-  set clock_pin [$gate findITerm CLK]
-  set pad_net [$clock_pin getNet]
-  set pad [[scan_net_driver $pad_net] getInst]
-  if {![string match *_pad_* [$pad getName]]} {
-    return 0
-  }
-  set net [[$pad findITerm A] getNet]
-  $clock_pin disconnect
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $pad_net
-  $clock_pin connect $net
-  return 1
-}
-
 set pad_master [[ord::get_db] findMaster $::env(TNR_SRAM_PAD_BUFFER)]
 set pad_delay 15.0
 set feeds {}
@@ -205,10 +187,10 @@ foreach round {measure place correct correct} {
     if {$round eq "correct"} {
       if {$error < -$pad_delay} {
         for {set pad 0} {$pad < round(-$error / $pad_delay)} {incr pad} {
-          add_pad $block $gate $pad_master
+          gate_add_pad $block $gate $pad_master
           dict incr pads $gate_name
         }
-      } elseif {$error > $pad_delay && [remove_pad $block $gate]} {
+      } elseif {$error > $pad_delay && [gate_remove_pad $block $gate]} {
         dict incr pads $gate_name -1
       }
       continue
@@ -233,7 +215,7 @@ foreach round {measure place correct correct} {
       dict set feeds $gate_name [list $feed $candidates [lindex $best 0]]
     } elseif {$error < -$pad_delay} {
       for {set pad 0} {$pad < round(-$error / $pad_delay)} {incr pad} {
-        add_pad $block $gate $pad_master
+        gate_add_pad $block $gate $pad_master
         dict incr pads $gate_name
       }
     }
@@ -258,6 +240,25 @@ foreach entry $::tnr_sram_gates {
 set port_pins [dict keys [dict get [port_register_pins] clk]]
 tune_port_leaves clk $port_pins $::env(TNR_PORT_CLOCK_TOLERANCE_PS) 60.0 0.2 3
 tune_port_registers clk $port_pins $::env(TNR_PORT_CLOCK_TOLERANCE_PS) 100.0 0.2 4
+
+# Keep repair off the tree
+# Repair swapped four tree buffers to SLVT, the root among them, and moved
+# the active bank's branch 21 ps earlier than the tree had built it (runs
+# C3 to G2). Every later repair must leave the balanced tree as it is.
+set protected 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV|ICG)} $master_name]} {
+    continue
+  }
+  set output [$inst findITerm [expr {[string match ICG* $master_name] ? "GCLK" : "Y"}]]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  incr protected
+}
+puts "cts: $protected clock tree cells held from repair"
 
 # Repair setup and hold at both corners
 estimate_parasitics -placement

@@ -7,6 +7,14 @@ source $::env(TNR_SCRIPTS)/scan_common.tcl
 source $::env(TNR_SCRIPTS)/clock_report.tcl
 set_propagated_clock [all_clocks]
 
+# Print the wall time of each part
+set eco_clock [clock seconds]
+proc eco_lap {part} {
+  set now [clock seconds]
+  puts [format "eco: %s took %d s" $part [expr {$now - $::eco_clock}]]
+  set ::eco_clock $now
+}
+
 # Move the leaf of a late port register one level up its tree
 # A port register must lie within 5% of the period (44.45 ps) of the mean
 # clock arrival at every corner. A register alone at the block's edge can
@@ -60,13 +68,87 @@ proc eco_port_leaves {clock limit} {
       continue
     }
     set grandparent [[$parent_buffer findITerm A] getNet]
+    set held [$leaf_buffer isDoNotTouch]
+    $leaf_buffer setDoNotTouch 0
     $input disconnect
     $input connect $grandparent
+    $leaf_buffer setDoNotTouch $held
     lappend nets $parent $grandparent
     puts [format "eco: %s %+.1f ps from the mean, leaf %s moved from %s to %s" \
       $pin_name $offset [$leaf_buffer getName] [$parent getName] [$grandparent getName]]
   }
   return $nets
+}
+
+# Hold every routed net outside the reroute set as a special net
+# The router takes every routed net as work and opens each window of the die
+# for it (run E2: 27 minutes for the first pass). Special nets are fixed
+# shapes to it, and their pins get no pin access. A held wire is copied into
+# special boxes and detached, because the router's write-back destroys the
+# wire of every net, and its guides are set aside, because the router stops
+# on them (DRT-0218). Returns a dict of held net to {wire guides}.
+proc eco_hold_nets {block reroute} {
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set held {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $reroute $net]} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+
+    # Copy the shapes at their drawn size
+    # The router extends a special box of shape type NONE by half its width
+    # at each end, so the boxes are marked COREWIRE to keep them exact.
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $special_wire $via $x $y COREWIRE
+        } else {
+          odb::dbSBox_create $special_wire [$shape getTechLayer] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
+        }
+      }
+    }
+
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    dict set held $net [list $wire $guides]
+  }
+  return $held
+}
+
+# Give a held net back its wire and guides
+proc eco_release_net {net wire guides} {
+  foreach special_wire [$net getSWires] {
+    odb::dbSWire_destroy $special_wire
+  }
+  $net clearSpecial
+  $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
+    set restored [odb::dbGuide_create $net $layer $via_layer \
+      [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $connected
+  }
 }
 
 # Read parasitics, signoff's where a run left them
@@ -78,6 +160,8 @@ foreach {scene signoff_corner} {slow SS fast FF} {
   puts "eco: $scene parasitics from $spef"
   read_spef -corner $scene $spef
 }
+tnr_stage_summary $::env(REPORTS_DIR)/7_eco_before.rpt {}
+eco_lap "reading parasitics"
 
 # Find what violates
 set setup [expr {min([scene_slack slow max], [scene_slack fast max])}]
@@ -111,9 +195,11 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && ![llength $c
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design_helper
   repair_timing_helper
+  eco_lap "repair"
 
   # Place only new and resized cells
   set touched {}
+  set added 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
@@ -122,6 +208,9 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && ![llength $c
       }
     } else {
       lappend touched $inst
+      if {![dict exists $before $name]} {
+        incr added
+      }
     }
   }
   detailed_placement
@@ -130,7 +219,8 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && ![llength $c
       $inst setPlacementStatus PLACED
     }
   }
-  puts "eco: [llength $touched] cells added or resized"
+  puts "eco: [llength $touched] cells added or resized ($added added)"
+  eco_lap "placement"
 
   # Reroute the nets of the touched cells
   set nets {}
@@ -153,12 +243,26 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && ![llength $c
   }
   puts "eco: [dict size $nets] nets to reroute"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  eco_lap "global route"
+
+  # Hold the other nets
+  set held [eco_hold_nets $block $nets]
+  puts "eco: [dict size $held] routed nets held as special nets"
+
+  # Drop the stored access points
+  # The router's write-back crashes in dbITerm::setAccessPoint on held pins
+  # that still carry access points from the full route.
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+  }
+  eco_lap "holding nets"
   set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
 
   # Route, and clear a pin that the router finds without access (DRT-1231).
-  # It stops so on routed blocks, at pins that the ECO never touched: the
-  # wires of every net on that pin's cell go, and the route runs again. After
-  # five such rounds every signal net is rerouted from its guide.
+  # It stopped so on routed blocks, at pins that the ECO never touched: the
+  # nets on that pin's cell are released and lose their wires, and the route
+  # runs again. After five such rounds every signal net is rerouted from its
+  # guide.
   for {set attempt 0} {1} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} {
       break
@@ -178,7 +282,14 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && ![llength $c
       set cleared 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        if {$net eq "NULL"} {
+          continue
+        }
+        if {[dict exists $held $net]} {
+          eco_release_net $net {*}[dict get $held $net]
+          dict unset held $net
+        }
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
           incr cleared
         }
@@ -186,6 +297,10 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && ![llength $c
       puts "eco: DRT-1231 at $pin_name, $cleared nets of [$inst getName] rerouted"
     } else {
       puts "eco: DRT-1231 at $pin_name after five rounds, rerouting every signal net"
+      dict for {net saved} $held {
+        eco_release_net $net {*}$saved
+      }
+      set held {}
       foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
@@ -195,6 +310,14 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && ![llength $c
       break
     }
   }
+  puts "eco: [detailed_route_num_drvs] router markers"
+  eco_lap "detailed route"
+
+  # Release the held nets
+  dict for {net saved} $held {
+    eco_release_net $net {*}$saved
+  }
+  eco_lap "releasing nets"
 
   # Fill and connect
   filler_placement $::env(FILL_CELLS)
@@ -216,6 +339,7 @@ orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
 write_def $::env(RESULTS_DIR)/7_eco.def
 write_verilog $::env(RESULTS_DIR)/7_eco.v -remove_cells [find_physical_only_masters]
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/7_eco.sdc
+eco_lap "writing"
 
 # Extract the final parasitics
 # Extraction drops the router's patches, so it comes after the writes.
@@ -225,4 +349,5 @@ write_spef $::env(RESULTS_DIR)/7_eco.spef
 foreach scene {slow fast} {
   read_spef -corner $scene $::env(RESULTS_DIR)/7_eco.spef
 }
+eco_lap "extraction"
 tnr_stage_summary $::env(REPORTS_DIR)/7_eco_summary.rpt {}

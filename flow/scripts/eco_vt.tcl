@@ -68,7 +68,10 @@ proc eco_port_clock_swaps {db limit hold_floor} {
       }
       set faster [faster_master $db [$master getName]]
       if {$faster ne "NULL" && [$faster getWidth] == [$master getWidth] && ![dict exists $clock_swaps [$inst getName]]} {
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $inst swapMaster $faster
+        $inst setDoNotTouch $held
         dict set clock_swaps [$inst getName] $master
       }
       set net [[$inst findITerm A] getNet]
@@ -79,7 +82,11 @@ proc eco_port_clock_swaps {db limit hold_floor} {
     set hold [expr {min([scene_slack slow min], [scene_slack fast min])}]
     if {$hold < $hold_floor} {
       dict for {name master} $clock_swaps {
-        [$block findInst $name] swapMaster $master
+        set inst [$block findInst $name]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $master
+        $inst setDoNotTouch $held
       }
       puts [format "eco_vt: clock swaps undone, hold would fall to %.1f ps" $hold]
     } else {
