@@ -66,13 +66,16 @@ views: eco
 	$(ORFS) -f flow/report.mk tnr-views
 
 # Hand-off views of the signed-off database, with sign-off's parasitics,
-# then the check that reads them as the chip would
+# then the check that reads them as the chip would. The target reads what
+# make signoff left and never reruns the ECO, which would change the database.
 HANDOFF_DIR     = $(BUILD)/handoff
 HANDOFF_RUN    ?= signoff-e2b
 HANDOFF_SCRATCH = $(BUILD)/handoff_check
 CHECK_HANDOFF   = HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME) \
 	$(OPENROAD) -exit -no_init -no_splash scripts/check_handoff.tcl
-handoff: eco
+handoff:
+	test -s $(FINAL_ODB) -a -s $(SIGNOFF_OUT)/parasitics/SS.spef || \
+		{ echo "handoff: no signed-off database, run make signoff first"; exit 1; }
 	$(ORFS) -f flow/report.mk tnr-handoff RESULTS_DIR=$(abspath $(RESULTS)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
 		HANDOFF_RUN=$(HANDOFF_RUN) TNR_HANDOFF_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics
 	$(MAKE) --no-print-directory check-handoff

@@ -181,6 +181,42 @@ that the stage did not reach the figure.
      - -
      - 0
      - 25 logic cells and 3 clock buffers one flavour faster
+   * - U1
+     - e841cf1 (RTL c0c4479)
+     - ``make synth-units``, hierarchy kept, ``MAC_UNITS`` 26
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 55,475 cells over the units (MAC array 21,063), against 50,112 flat
+   * - C4
+     - c189f9e (RTL c0c4479)
+     - clock tree on the P4 placement, gated branches balanced, tree held from repair
+     - +0.3 (FF +217.2)
+     - 0
+     - +46.7 (FF +19.7)
+     - -
+     - -
+     - 60,351 instances, cells 8,198 um2; 4,225 hold buffers; clk skew 51.7 ps by placement estimate (C3: 66.7)
+   * - G3
+     - c189f9e (RTL c0c4479)
+     - global route and repair on C4
+     - -0.2 (FF +217.5)
+     - 0
+     - +44.5 (FF +19.5)
+     - 0
+     - -
+     - 61,524 instances, cells 8,286 um2, 56.6%
+   * - E3
+     - ECO scripts of c189f9e, on F2
+     - ECO first step with held nets, then threshold swaps
+     - +6.4 (FF +214.1)
+     - 0
+     - +6.7 (FF +6.2)
+     - -
+     - 0 router markers
+     - 5 cells added, 2 resized, 17 nets rerouted in 4 min 47 s (4 threads), 27 cells swapped
 
 Bench and checks
 ----------------
@@ -228,6 +264,18 @@ Bench and checks
      - 65f7ce0 (RTL c0c4479)
      - ``make loop-slack scan-shift-sim physical-targets`` and ``scripts/fourstate_sim.sh`` on the E2b database
      - loops at SS: integrator +40.3 ps, 13-step loop +20.8 ps, hold +56.5 ps; at FF: +404.0, +401.6, hold +25.2 ps. Scan shift: all eight chains (1,089 to 1,090 flip-flops) pass. Four-state: pass. Physical targets: SLVT 8.7%, utilization 56.5%, clk insertion 379.8 ps mean at SS (skew 85.4 ps) and 229.1 ps at FF (51.5 ps); port registers fail at SS, 2 of 235 beyond 30 ps, worst ``u_core_reset.stage1`` +32.4 ps, and pass at FF (+27.6 ps)
+   * - K2
+     - c189f9e (RTL c0c4479)
+     - ``scripts/physical_targets`` with the skew limit, on the E2b database
+     - fails as it should: clk skew 85.4 ps at SS against 60 ps (FF 51.5 ps passes); port registers as in K1
+   * - M3
+     - e841cf1 (RTL c0c4479)
+     - ``signoff run --only mutants``
+     - 26 of 30 and 19 of 20, the same verdicts as signoff-e2b; survivor 109 changes nothing at the ports (see below)
+   * - B3
+     - e841cf1 (RTL c0c4479)
+     - ``signoff run --only bench,coverage``
+     - 12 runs pass, 1,000 pixels per 1,000 clocks, coverage 100% of 723 lines and 324 branches
 
 B2: raw_ready at stream start
 -----------------------------
@@ -369,8 +417,9 @@ First complete sign-off run
 After this page's R1 record was written, the detailed route finished with 0
 router markers after seven passes (1 h 42 min on eight threads), once the
 clock rule was changed from double width to double spacing at normal width
-on M5 to M7 (the routed database was patched to the new rule by a one-off
-script, and the committed clock-tree script does not yet carry that rule).
+on M5 to M7. That routed database was patched to the new rule by a one-off
+script. From commit 699802a on, ``cts_post.tcl`` applies the rule itself
+(``create_ndr`` with double spacing on M5 to M7, ``assign_ndr -all_clocks``).
 Extracted timing of the final database: setup +14.0 ps at SS and +185.2 ps at
 FF, hold +2.6 ps at SS and -11.5 ps at FF. A complete ``signoff run`` (run
 signoff-first, 26 minutes) gave SIGNOFF FAIL. Power was 40.5 mW and the static
@@ -569,3 +618,134 @@ DRC marker, power 40.5 mW, static drop 2.16% (bar 3%). The first attempt at
 this run started with the old pending list and the chain-0 crossing entry, and
 was stopped once it reported rows under which nothing failed any more; the
 list and the entry were corrected and the run started again.
+
+U1: size by unit
+----------------
+
+``make synth-units`` keeps each unit as its own module and counts its cells at
+``MAC_UNITS`` 26 on the frozen RTL. The units add up to 55,475 cells, 9.7% more
+than the flat synthesis (50,112), which merges equal registers and optimises
+across unit boundaries. The MAC array has 21,063 cells against the plan's 16,000,
+the weight banks and APB registers 7,713 against 5,500, the line buffer 6,956
+against 4,500 and the vector buffer 3,320 against 2,000. The kernel apply
+(5,584 against 7,500), the requantisers and the history band came out below
+their plan. The specification's Size section gives the table and the reasons.
+
+C4 and G3: gated branches built to one latency
+----------------------------------------------
+
+Sign-off measured 85.4 ps of clk skew at SS on the E2b database. Grouped by the
+clock gate that they hang from, the registers' mean arrivals ran from 352.5 ps
+(active bank, 1,089 registers) to 427.7 ps (history bank 5), with the 1,143
+ungated registers at 397.7 ps. The tree builder balances each gated branch on
+its own and treats the gate as one sink above it. On top of that, repair at
+global route swapped four tree buffers to SLVT, the root among them, and moved
+the active bank's branch from 21 ps to 42 ps ahead of the ungated registers
+(placement estimate on the C3 and G2 databases). A placement estimate with the
+tree's M5 wire values follows the extraction of the final tree within 6 ps
+(rms over the 23 gated branches).
+
+The post-tree script now brings every gated branch of clk to the mean arrival
+of the ungated registers before pclk is delayed and the SRAM gates are hung.
+An early branch gets pad buffers ahead of its gate (about 30 ps each), a late
+one a feed buffer on an earlier net of the ungated tree, and a feed that lands
+later is undone. Every tree cell is then marked dont-touch, so repair at every
+later stage leaves the tree alone, and the ECO's clock swaps lift the mark for
+the one cell they change::
+
+    gate_balance: 23 gated branches of clk, ungated mean 456.1 ps, worst +39.4 ps, 11 to move
+    gate_balance: 23 gated branches of clk, ungated mean 456.3 ps, worst +18.3 ps, 0 to move
+    cts: 1290 clock tree cells held from repair
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C3 and G2
+     - C4 and G3
+   * - clk skew at SS, placement estimate after the tree
+     - 66.7 ps
+     - 51.7 ps
+   * - clk skew at SS, placement estimate after global route
+     - 79.8 ps
+     - 51.7 ps
+   * - setup at SS after the tree, after global route
+     - +0.3 ps, -16.7 ps
+     - +0.3 ps, -0.2 ps
+   * - hold at SS and FF after global route
+     - +20.0 ps, +20.0 ps
+     - +44.5 ps, +19.5 ps
+   * - hold buffers of the tree stage
+     - 4,139
+     - 4,225
+   * - global route overflow
+     - 0
+     - 0
+
+Both columns start from the same placement (P4). The extracted skew of the
+balanced tree comes from the clean rebuild below, which also uses this script.
+
+E3: the ECO's route kept to the rerouted nets
+---------------------------------------------
+
+E2's log shows that neither the global route nor the guides made its route
+slow. The incremental global route touched only the changed nets, and the
+router read the guides from the database. The detailed router itself redid the
+work: every net that still has wires counts as routed, which puts the router in
+its incremental mode, but its first passes still open every routing window of
+the die and check every wire in it, and pin access ran on every pin. E2's first
+pass therefore cost as much as the first pass of the full route (27 min 3 s
+against 27 min 58 s on eight threads).
+
+``eco.tcl`` now holds every routed net outside the reroute set as a special net
+while ``detailed_route`` runs. Its wire is copied into special boxes of shape
+COREWIRE (which the router takes at their drawn size) and detached, and its
+guides are set aside, because the router stops on a held net's guides
+(DRT-0218). Access points of the full route are dropped before the route,
+because the router's write-back crashed on them. After the route each held net
+gets its wire and guides back. E3 ran the ECO on a copy of F2 with signoff-e2b's
+parasitics, four threads::
+
+    eco: 7 cells added or resized (5 added)
+    eco: 17 nets to reroute
+    eco: 58130 routed nets held as special nets
+    [INFO DRT-0199]   Number of violations = 314.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: 0 router markers
+    eco: detailed route took 287 s
+
+The whole ECO target took 15.7 minutes. The first step left setup at -8.1 ps,
+because repair timed the new nets on estimates, and the threshold swaps then
+took it to +6.4 ps (E2b: +7.0 ps) with hold +6.7 ps at SS and +6.2 ps at FF. A
+``signoff run`` on E3 (four threads, 46 minutes, without ``--record``) gave
+SIGNOFF PASS with 29 checks, worst setup +6.4 ps and hold +6.7 ps. Of F2's
+58,142 wires, 58,132 came back from the held nets with the same length and
+shape count, and the other ten belong to rerouted nets. The ECO's first step is
+on by default from commit c189f9e. The retry on DRT-1231 with held nets was not
+exercised, since no pin lacked access in E3.
+
+M3 and B3: the read-request survivor
+------------------------------------
+
+M3 caught 26 of 30 mutants and 19 of 20 in control logic, with the same
+verdicts as signoff-e2b for all 50. The fifth survivor, number 109, is in
+control logic. In the mutated netlist it inverts the next value of
+``read_request[1]`` in the line buffer wherever the core reset does not act.
+After the phase-0 clock the register holds the inverse of the request and then
+toggles on every clock, so it equals the real register XOR ``phase[0]``: wrong
+in phases 1 and 3, right in phases 2 and 0. Macro 1 is read only in phase 2,
+through ``read_request[1] & (phase == 2)``, and the register has no other load.
+Every SRAM pin and every port is therefore the same on every clock, so no bench
+check can catch it, and the bench is unchanged.
+
+The mutation was applied by hand to scratch copies of the RTL and the unchanged
+bench run on each. The mutant passes all twelve runs, as does a reading of it as
+a reset value of 1. The same change on bit 0 or bit 2, whose macros are read in
+phases 1 and 3, fails all twelve (``workload``: frame 0 pixel 0 expected 115,
+got 277). A k-induction proof of the line buffer alone (SymbiYosys with Yices,
+depth 8, macros and clock gates abstracted), with the mutated register kept
+beside the real one, proved that the two differ exactly by ``phase[0]`` and
+give the same read enable, and the same proof written for bit 0 failed at step
+2. The proof and the scratch copies were run outside the repository and are not
+kept. B3 passed all twelve bench runs with 1,000 pixels per 1,000 clocks and
+100% of lines (723) and branches (324).
