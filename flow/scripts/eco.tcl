@@ -87,14 +87,48 @@ proc eco_port_leaves {clock limit} {
 # special boxes and detached, because the router's write-back destroys the
 # wire of every net, and its guides are set aside, because the router stops
 # on them (DRT-0218). Returns a dict of held net to {wire guides}.
-proc eco_hold_nets {block reroute} {
+proc eco_hold_nets {block reroute margin} {
   set iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
+
+  # Find the area around each rerouted net
+  # The router misses spacing rules against held shapes: a rerouted M2 wire
+  # came within the corner spacing of a held one with no marker from the
+  # router (run E4, one Corner_Spacing/M2 marker at sign-off). Nets whose
+  # guides come within the margin of a rerouted net's guides stay routed
+  # nets, so the router checks the new wires against them and can move them.
+  set areas {}
+  foreach net [dict keys $reroute] {
+    set box [eco_guide_box $net]
+    if {[llength $box]} {
+      lassign $box x_min y_min x_max y_max
+      lappend areas [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] \
+        [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
+    }
+  }
+
   set held {}
+  set near 0
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {[$net isSpecial] || $wire eq "NULL" || [dict exists $reroute $net]} {
+      continue
+    }
+    set box [eco_guide_box $net]
+    set inside 0
+    if {[llength $box]} {
+      lassign $box x_min y_min x_max y_max
+      foreach area $areas {
+        lassign $area area_x_min area_y_min area_x_max area_y_max
+        if {$x_min <= $area_x_max && $x_max >= $area_x_min && $y_min <= $area_y_max && $y_max >= $area_y_min} {
+          set inside 1
+          break
+        }
+      }
+    }
+    if {$inside} {
+      incr near
       continue
     }
     set guides {}
@@ -132,7 +166,24 @@ proc eco_hold_nets {block reroute} {
     $net setSpecial
     dict set held $net [list $wire $guides]
   }
+  puts "eco: $near routed nets near the rerouted ones left free"
   return $held
+}
+
+# Return the bounding box of a net's guides in database units, or nothing
+proc eco_guide_box {net} {
+  set box {}
+  foreach guide [$net getGuides] {
+    set rect [$guide getBox]
+    if {![llength $box]} {
+      set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    } else {
+      lassign $box x_min y_min x_max y_max
+      set box [list [expr {min($x_min, [$rect xMin])}] [expr {min($y_min, [$rect yMin])}] \
+        [expr {max($x_max, [$rect xMax])}] [expr {max($y_max, [$rect yMax])}]]
+    }
+  }
+  return $box
 }
 
 # Give a held net back its wire and guides
@@ -246,7 +297,7 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && ![llength $c
   eco_lap "global route"
 
   # Hold the other nets
-  set held [eco_hold_nets $block $nets]
+  set held [eco_hold_nets $block $nets [expr {round(2.0 * [$block getDbUnitsPerMicron])}]]
   puts "eco: [dict size $held] routed nets held as special nets"
 
   # Drop the stored access points
