@@ -397,7 +397,10 @@ Known limits
   ``u_core_reset.stage1`` at +32.4 ps (run |checks|). Sign-off allows 44.45 ps
   and passes, and the port budgets above already include this spread.
 * The signed-off database comes from threshold swaps alone (run |eco|). The
-  ECO step that repairs with new cells and routes again was stopped and is off
-  by default.
-* ``make signoff`` has not been run through from a clean checkout in one
-  command. Its stages were run one by one from committed files.
+  ECO step that repairs with new cells and routes again now takes minutes and
+  is on by default.
+* A clean ``make signoff`` from a fresh clone (runs S5 to signoff-e4) balanced
+  the clock tree (58.7 ps of skew at SS) and put every port register within
+  30 ps of the mean, but its sign-off failed on one routing marker that the
+  ECO's route left. Until a rebuild with the fix passes, the views come from
+  run |eco|.

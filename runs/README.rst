@@ -217,6 +217,42 @@ that the stage did not reach the figure.
      - -
      - 0 router markers
      - 5 cells added, 2 resized, 17 nets rerouted in 4 min 47 s (4 threads), 27 cells swapped
+   * - S5 to G4
+     - c189f9e (RTL c0c4479)
+     - clean rebuild from an empty build folder, synthesis to global route (``make signoff``, twelve threads)
+     - -0.2 (FF +217.5)
+     - 0
+     - +44.5 (FF +19.5)
+     - 0
+     - -
+     - the same figures as S4, P4, C4 and G3
+   * - R3
+     - c189f9e (RTL c0c4479)
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - 0 router markers after seven passes (1 h 17 min, twelve threads)
+     - 307,706 um of wire, 552,163 vias
+   * - F3
+     - c189f9e (RTL c0c4479)
+     - final report and extraction
+     - -4.5 (FF +223.9)
+     - -8
+     - +32.4 (FF +6.2)
+     - -
+     - 0
+     - 138,807 instances with fill, cells 8,286 um2, 56.6%
+   * - E4
+     - c189f9e (RTL c0c4479)
+     - ECO, both steps
+     - +7.9 (FF +223.9)
+     - 0
+     - +32.4 (FF +6.2)
+     - -
+     - 0 router markers; sign-off found 1
+     - 4 cells added, 19 nets rerouted (route 117 s), 26 cells swapped
 
 Bench and checks
 ----------------
@@ -749,3 +785,109 @@ give the same read enable, and the same proof written for bit 0 failed at step
 2. The proof and the scratch copies were run outside the repository and are not
 kept. B3 passed all twelve bench runs with 1,000 pixels per 1,000 clocks and
 100% of lines (723) and branches (324).
+
+Clean rebuild: S5 to signoff-e4
+-------------------------------
+
+``make signoff NUM_CORES=12`` ran as one command in a fresh clone of commit
+c189f9e, with ``build/`` a link to an empty folder and ``signoff/pending``
+empty. It took 3 h 6 min:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+   * - synthesis
+     - 4 min 5 s
+   * - floorplan and grid
+     - 2 min 5 s
+   * - placement, scan swap and stitch
+     - 12 min 27 s
+   * - clock tree and repair
+     - 15 min 30 s
+   * - global route, repair and gate
+     - 21 min 26 s
+   * - detailed route
+     - 1 h 23 min 47 s
+   * - fill, final report, GDS and pictures
+     - 7 min 0 s
+   * - ECO, both steps, GDS and pictures
+     - 12 min 7 s
+   * - ``signoff run --record``, then loop slack, four-state run, scan shift and physical targets
+     - 27 min 17 s (the longest check, mutants, ended at 1,154 s)
+
+Synthesis, placement, the tree and the global route gave the same figures as
+S4, P4, C4 and G3, so the results do not depend on the thread count up to the
+detailed route. The detailed route ended with no marker after seven passes, 23%
+faster than R2 on twelve threads instead of eight. F3 missed setup at SS by
+4.5 ps (F2: 10.2 ps). In the ECO the first step moved the leaf of
+``u_core_reset.stage1`` (+35.4 ps from the mean by its count) one level up its
+tree, added four cells and rerouted 19 nets in 117 s, and the threshold swaps
+then took setup from -3.3 ps to +7.9 ps.
+
+Sign-off (run signoff-e4) gave SIGNOFF FAIL on one item of ``routing``, and
+every other check passed::
+
+    FAIL  routing      5 of 6 items passed, 1108 s
+            fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _25330_ and net8189 at 122.153 51.129 um
+    SIGNOFF FAIL tnr (not signed off): 26 passed; failed: routing
+
+``net8189`` is one of the nets that the ECO rerouted, and ``_25330_`` one that it
+held as a special net, which the router reported no marker against. The ECO now
+leaves every net whose guides come within 2 um of a rerouted net's guides free,
+so the router checks the new wires against its neighbours (commit 37da9af). The
+project's scripts all passed on E4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-e2b and K1 (E2b)
+     - signoff-e4 and the scripts (E4)
+   * - setup at SS, TT, FF (func)
+     - +7.0, +157.2, +218.2 ps
+     - +7.9, +176.4, +226.1 ps
+   * - hold at SS, TT, FF (func)
+     - +7.8, +15.5, +7.3 ps
+     - +32.4, +17.3, +8.4 ps
+   * - hold in shift at SS and FF
+     - +7.8, +7.3 ps
+     - +24.0, +8.4 ps
+   * - clk skew at SS and FF (physical targets)
+     - 85.4 ps (fails 60 ps), 51.5 ps
+     - 58.7 ps, 43.6 ps
+   * - clk insertion, mean at SS and FF
+     - 379.8 ps, 229.1 ps
+     - 389.7 ps, 232.2 ps
+   * - pclk insertion, mean at SS and FF; skew at SS
+     - 437.3 ps, 255.9 ps; 36.6 ps
+     - 442.3 ps, 259.6 ps; 47.5 ps
+   * - clk port registers beyond 30 ps at SS, worst
+     - 2 of 235, +32.4 ps (fails)
+     - 0 of 235, +23.7 ps
+   * - sign-off clock skew and port skew
+     - 85.4 ps, 32.4 ps
+     - 71.0 ps, 23.7 ps
+   * - hold buffers after the tree
+     - 4,139
+     - 4,225
+   * - loops at SS: integrator, 13-step loop, hold
+     - +40.3, +20.8, +56.5 ps
+     - +40.0, +28.4, +68.7 ps
+   * - loop hold at FF
+     - +25.2 ps
+     - +29.2 ps
+   * - static drop, power
+     - 2.16%, 40.5 mW
+     - 1.94%, 40.5 mW
+   * - placed cells, SLVT share
+     - 58,316, 8.7%
+     - 58,465, 8.5%
+   * - router markers at sign-off
+     - 0
+     - 1 (from the ECO's route)
+
+The scan shift passed on all eight chains (1,089 to 1,090 flip-flops) and the
+four-state run passed. The clock skew at SS, 58.7 ps against the 60 ps limit,
+is the thinnest of these margins.

@@ -8,95 +8,106 @@ result is blended with that history under a ghost-state integrator. The block is
 one flat ASAP7 macro (`tnr_top`) with nine 256x64 SRAMs, built for 1.125 GHz
 (889 ps) at SS, 0.63 V, 100 C. The chip carries two instances.
 
-![Routed layout](doc/images/tnr_layout.png)
+![Floorplan of the routed block](doc/images/tnr_floorplan.png)
 
-The picture shows M2 to M9 of the routed design after the ECO stage (run E2b,
-see [runs/](runs/README.rst)), drawn from its GDS by
-`flow/scripts/layout_metal_png.py` (the `tnr-eco` target writes it): the M8 and
-M9 grid over everything, the SRAM rows along the north edge with the line
-buffer's three at the west end and the history band's six at the east end, and
-the densest signal wiring in the central region and under the history band.
+The picture shows the routed block of run E4 from its database: the nine SRAMs
+along the north edge (line buffer LB0 to LB2 at the west end, history band H0
+to H5 at the east end), the central region framed in blue, the cell density as
+a heat map, and the pins by edge and interface. It is drawn by
+`flow/scripts/floorplan_png.py`, which `make eco` runs (doc/images/README.rst).
 
 **RTL freeze** is declared at commit c0c4479 (doc/spec.rst, Floorplan): 50,112
 synthesised cells with `MAC_UNITS` 26, 6,595 um2 of standard cells and
 6,320 um2 of macros, a 318.816 x 81.000 um core (53.0%, 3.94 to 1) and a
 323.136 x 85.320 um die. The outline is fixed from then on.
 
-**Status: SIGNOFF PASS** (run signoff-e2b, `signoff run signoff/tnr.toml
---record` on the ECO database 7_eco, 20 minutes on twelve threads). The
-project's own physical-target script still misses the architecture's 30 ps for
-port registers at SS by 2.4 ps; that row stands in `signoff/pending`.
+**Status: not signed off.** The clean rebuild (`make signoff` from a fresh
+clone, runs S5 to signoff-e4) passed every sign-off check but routing, where
+the ECO's route left one marker, and every project script passed. The fix is
+commit 37da9af, and the routing row stands in `signoff/pending` until a run
+with it passes. The figures below are those of commit c189f9e's clean rebuild.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in
-[runs/README.rst](runs/README.rst): the flow of commit 699802a up to the routed
-design (R2, F2) and of 65f7ce0 for the ECO (E2b), with the RTL of c0c4479. Sign-off figures are from `signoff run` on the ECO database
-(run signoff-e2b) unless named otherwise.
+The figures come from the clean rebuild: `make signoff NUM_CORES=12` in a fresh
+clone of commit c189f9e with an empty build folder (runs S5 to E4 and
+signoff-e4, RTL of c0c4479). [runs/README.rst](runs/README.rst) records every
+run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps, slack at least 0 | +7.0 ps at SS, +157.2 ps at TT, +218.2 ps at FF (func) | signoff-e2b |
-| hold in func, shift and capture, 8 ps uncertainty | slack at least 0 | +7.3 ps worst (FF), shift +7.8 ps at SS and +7.3 ps at FF | signoff-e2b |
-| port registers | within 5% of the period (44.45 ps) of the mean arrival; the architecture asks 30 ps | sign-off port skew 32.4 ps at worst (u_core_reset.stage1); the project's script fails at SS, 2 of 235 beyond 30 ps (worst +32.4 ps), and passes at FF (+27.6 ps) | signoff-e2b |
-| clock skew, insertion, clock slew | sign-off bars | clk skew 85.4 ps at SS and 51.5 ps at FF, clk insertion 379.8 ps mean at SS (342.7 to 428.1), pclk 437.3 ps; clock slew 44.4 ps | signoff-e2b, K1 |
-| APB clock | 10 ns | met | signoff-e2b |
-| throughput | at least 995 pixels per 1,000 clocks | 1000 | signoff-e2b (bench) |
-| size | about 48,000 cells, `MAC_UNITS` 26 to 32 | 50,112 synthesised cells with `MAC_UNITS` 26 | S4 |
-| utilization | 53% at the start | 53.0% at floorplan, 56.5% routed | P4, signoff-e2b |
-| outline | 4:1 | 318.816 x 81.000 um core, fixed at RTL freeze | S4 |
-| SLVT share | at most 35% | 8.7% of 58,316 cells | physical targets on E2b |
-| routing layers | signals M1 to M7, supplies M8 and M9 | signals M2 to M7; grid M1, M2, M5 to M9 | R2 |
-| DRC | the deck's rules | no judged marker; M6.W.2 cleared | signoff-e2b |
-| scan | eight chains, balanced | eight chains of 1,089 to 1,090 flip-flops; shift simulation passes on all eight chains | scan shift on E2b |
-| ghost loops | no exception, slack at least 0 at SS and FF | SS: integrator +40.3 ps, 13-step loop +20.8 ps, hold +56.5 ps; FF: hold +25.2 ps; no exception covers either loop | loop slack on E2b |
-| static IR drop | at most 3% per rail | 2.16% | signoff-e2b |
-| power | (reported) | 40.5 mW | signoff-e2b |
-| bench coverage | 90% of lines and branches | 100% and 100% | signoff-e2b |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | signoff-e2b |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps, slack at least 0 | +7.9 ps at SS, +176.4 ps at TT, +226.1 ps at FF (func) | signoff-e4 |
+| hold in func, shift and capture, 8 ps uncertainty | slack at least 0 | +8.4 ps worst (FF); shift +24.0 ps at SS and +8.4 ps at FF | signoff-e4 |
+| port registers | within 5% of the period (44.45 ps) of the mean arrival; the architecture asks 30 ps | sign-off port skew 23.7 ps; project script: 0 of 235 clk port registers beyond 30 ps, worst +23.7 ps at SS and +19.7 ps at FF | signoff-e4, physical targets on E4 |
+| clock skew (derived in doc/spec.rst, Clock tree) | at most 60 ps at SS and FF | clk 58.7 ps at SS and 43.6 ps at FF, pclk 47.5 ps and 35.7 ps | physical targets on E4 |
+| clock insertion and slew | sign-off bars | clk 389.7 ps mean at SS (361.3 to 420.0) and 232.2 ps at FF; pclk 442.3 ps and 259.6 ps; clock slew 43.7 ps | signoff-e4, physical targets on E4 |
+| APB clock | 10 ns | met | signoff-e4 |
+| throughput | at least 995 pixels per 1,000 clocks | 1000 | signoff-e4 (bench) |
+| size | about 48,000 cells, `MAC_UNITS` 26 to 32 | 50,112 synthesised cells with `MAC_UNITS` 26 (55,475 over the units, U1); the plan's estimate was low, see doc/spec.rst, Size | S5, U1 |
+| utilization | 53% at the start | 53.0% at floorplan, 56.6% routed | P5, signoff-e4 |
+| outline | 4:1, die at most 27,570 um2 | 318.816 x 81.000 um core, 323.136 x 85.320 um die (27,570 um2) | signoff-e4 (goals) |
+| SLVT share | at most 35% | 8.5% of 58,465 cells | physical targets on E4 |
+| routing layers | signals M1 to M7, supplies M8 and M9 | signals M2 to M7; grid M1, M2, M5 to M9 | R3 |
+| routing and DRC | the LEF's rules, the deck's rules | router 0 markers (R3); sign-off found 1 Corner_Spacing marker on M2 from the ECO's route; no judged DRC marker | signoff-e4 |
+| scan | eight chains, balanced | eight chains of 1,089 to 1,090 flip-flops; the shift simulation passes on all eight | scan shift on E4 |
+| ghost loops | no exception, slack at least 0 at SS and FF | SS: integrator +40.0 ps, 13-step loop +28.4 ps, hold +68.7 ps; FF: +404.4, +402.6, hold +29.2 ps; no exception covers either loop | loop slack on E4 |
+| static IR drop | at most 3% per rail | 1.94% (VSS), 1.34% (VDD) | signoff-e4 |
+| power | (reported) | 40.5 mW | signoff-e4 |
+| bench coverage | 90% of lines and branches | 100% and 100% | signoff-e4 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20; the five survivors change nothing at the ports (runs/README.rst) | signoff-e4, M3 |
 
 ## What is closed and what is open
 
 Closed:
 
-* the specification, the interface description, the integration notes and the
-  design review, with every finding covered by a named bench run or flow run;
-* the reference model, the generated cases, and the self-checking bench with
-  twelve runs on the full-size RTL;
-* RTL freeze at c0c4479 with its outline (doc/spec.rst, Floorplan);
-* the whole flow to GDS: grid with M7 straps (M6.W.2 cleared), scan swap and
-  eight stitched chains, a clock tree with split nets, pclk delayed to clk's
-  arrival and the SRAM clocks hung ahead of their registers, repair at both
-  corners, detailed route with no marker (R2), and a scripted ECO on the routed
-  database that swaps threshold flavours only (E2b);
-* a complete `signoff run` in every mode on the routed design (signoff-e2b):
-  SIGNOFF PASS, 28 checks passed, with its figures recorded in `runs/signoff.csv`.
+* the clean rebuild runs as one command: `make signoff NUM_CORES=12` in a fresh
+  clone with an empty build folder went from synthesis to GDS, the ECO, a full
+  `signoff run --record` and the project's scripts in 3 h 6 min (runs S5 to
+  signoff-e4), and gave the same figures as the stage-by-stage runs up to the
+  global route;
+* port registers (DR-9): 0 of 235 clk port registers beyond 30 ps of the mean
+  at SS and FF (worst +23.7 ps), so the physical-target row has left
+  `signoff/pending`;
+* clock balance: a skew limit of 60 ps is derived in doc/spec.rst (Clock tree)
+  and held by the physical-target script, which fails E2b's 85.4 ps (K2); the
+  gated branches are built to the ungated registers' latency and repair keeps
+  off the tree, so E4 has 58.7 ps at SS and 43.6 ps at FF, with setup +7.9 ps
+  and hold +8.4 ps (against +7.0 and +7.3 ps in signoff-e2b);
+* the ECO's incremental route: nets outside the reroute set are held as
+  special nets, so its route takes minutes (E3: 4 min 47 s on four threads,
+  SIGNOFF PASS; E4: 117 s), and the step is on by default;
+* the control-logic mutant that survives (a line-buffer read request) changes
+  nothing at the ports, shown by hand-mutated bench runs and a proof (M3);
+* size: the specification's size table now gives the per-unit counts of
+  `make synth-units` (U1) beside the plan, with the reasons for each unit over
+  its plan;
+* records: the worst paths (`runs/signoff-e2b/paths.txt`) and the loop report
+  (`runs/signoff-e2b/loops.txt`) of the signed-off E2b database, and the
+  double-spacing clock rule stated as applied by `cts_post.tcl`;
+* the floorplan picture above, drawn from the database;
+* hand-off: `make handoff` writes GDS, abstract LEF with M8 and M9 supply pins,
+  Liberty at SS, TT and FF, netlists with and without supplies, SPEF and flat
+  SDC of each mode with a manifest, and a check reads them into OpenROAD (it
+  passes on E2b's views, 20 checks, and fails on a moved pin and on a raised
+  budget); doc/integration.rst covers their use.
 
 Open:
 
-* the project's physical-target script misses DR-9's 30 ps for clk port
-  registers at SS: 2 of 235 beyond it, worst `u_core_reset.stage1` at +32.4 ps
-  (the first flop of chain 4, alone on a small leaf at the west edge); it passes
-  at FF, and sign-off's bar (44.45 ps) is met (run K1);
-* the ECO's first step (repair with new cells, a port leaf moved up its tree,
-  incremental route) was stopped after 45 minutes of routing (run E2), and is
-  off by default (`TNR_ECO_REROUTE`); the signed-off database comes from the
-  second step alone (threshold swaps, E2b);
-* margins are thin: setup +7.0 ps at SS and hold +7.3 ps at FF. The clk tree's
-  skew is 85.4 ps at SS: gated branches land up to 68 ps apart (run G2: the
-  kernel apply's capture branch before the coefficient registers' launch
-  branch), which the next tree should balance by delaying early gated
-  branches;
-* `make signoff` from a clean checkout was not run through in one command in
-  this session: its stages were run one by one (`make synth`, `floorplan`,
-  `place`, `cts`, `route`, `eco`, then `signoff run --record` and the scripts),
-  each from committed files;
+* routing: sign-off of E4 (run signoff-e4) failed on one Corner_Spacing marker
+  on M2 between a net that the ECO rerouted (`net8189`) and one that it held,
+  which the router did not report. The ECO now leaves nets within 2 um of the
+  rerouted ones free (commit 37da9af). `make signoff` with the fix was running
+  on the same routed design when this page was written (runs E5 and
+  signoff-e5); the row stands in `signoff/pending` until a run passes;
+* release 1.0 waits for a SIGNOFF PASS of the clean rebuild;
+* the hand-off views were built and checked on E2b's database, not yet on the
+  clean rebuild's; the Liberty view's port timing differs from flat sign-off by
+  up to 37 ps of setup at the inputs, so quote margins from sign-off;
+* the margins are thin: clk skew 58.7 ps at SS against 60 ps, setup +7.9 ps at
+  SS and hold +8.4 ps at FF;
+* the ECO's retry on DRT-1231 with held nets has not been exercised;
 * size: 50,112 synthesised cells with `MAC_UNITS` 26, above the plan's 48,000
-  at the bottom of the allowed range; nothing else was changed to reach it;
-* four of the 30 general mutants and one of the 20 in control logic survive
-  (26 of 30 and 19 of 20, above the bars of 26 and 14); runs/README.rst gives
-  the four with their reasons, and the control one (a read request cleared in
-  the line buffer) is not yet analysed.
+  at the bottom of the allowed range; nothing was padded or cut.
 
 ## Documents
 
@@ -104,7 +115,7 @@ Open:
 |---|---|
 | [doc/spec.rst](doc/spec.rst) | the specification: units, loops, clocking, budgets, floorplan |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, formats and behaviour, enough to verify from |
-| [doc/integration.rst](doc/integration.rst) | integration notes for the chip |
+| [doc/integration.rst](doc/integration.rst) | integration notes for the chip: views, placement, pins, clocks, resets, test, power |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
 | [runs/README.rst](runs/README.rst) | the run table and the records of runs that decided something |
 
@@ -122,6 +133,9 @@ ASAP7 kit is used.
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and stitching |
 | `make signoff` | the whole flow to GDS, the ECO, a full sign-off run and the project's scripts (loop slack, four-state run, scan shift simulation, physical targets) |
+| `make handoff` | the hand-off views of the signed-off database in `build/tnr/handoff/`, then the check that reads them (`make handoff-selftest` shows it failing) |
+| `make worst-paths` | the worst setup and hold paths of each mode from the final netlist and sign-off's parasitics |
+| `make synth-units` | a synthesis that keeps the hierarchy, with the cells of each unit |
 | `bash scripts/fourstate_sim.sh` | the four-state Icarus run |
 
 The test command that CI runs is `bash .ci/run`. It ends with a line
