@@ -108,6 +108,8 @@ handoff-selftest:
 # Sign-off and the project's own checks on the final layout. Every step
 # runs, and the target fails if any of them does.
 FINAL_ODB     = $(RESULTS)/7_eco.odb
+# Sign-off refuses --release together with --record, so a release is a
+# signoff run of its own on the database that make signoff recorded.
 SIGNOFF_FLAGS ?= --record
 FINAL_NETLIST = $(RESULTS)/7_eco.v
 FINAL_SPEF    = $(RESULTS)/7_eco.spef

@@ -402,5 +402,6 @@ Known limits
 * A clean ``make signoff`` from a fresh clone (runs S5 to signoff-e4) balanced
   the clock tree (58.7 ps of skew at SS) and put every port register within
   30 ps of the mean, but its sign-off failed on one routing marker that the
-  ECO's route left. Until a rebuild with the fix passes, the views come from
-  run |eco|.
+  ECO's route left. With the ECO fixed, its database passed sign-off (run
+  signoff-e5). The views and figures on this page still come from run |eco|
+  until they are rebuilt from that database.

@@ -253,6 +253,15 @@ that the stage did not reach the figure.
      - -
      - 0 router markers; sign-off found 1
      - 4 cells added, 19 nets rerouted (route 117 s), 26 cells swapped
+   * - E5
+     - 37da9af (RTL c0c4479), on R3 and F3
+     - ECO again, nets near the rerouted ones left free
+     - +4.2 (FF +225.5)
+     - 0
+     - +22.2 (FF +8.9)
+     - -
+     - 0 router markers, 0 at sign-off
+     - 3 cells resized, 9 nets rerouted (route 746 s), 24 cells and 2 clock buffers swapped; SIGNOFF PASS (signoff-e5)
 
 Bench and checks
 ----------------
@@ -891,3 +900,47 @@ project's scripts all passed on E4:
 The scan shift passed on all eight chains (1,089 to 1,090 flip-flops) and the
 four-state run passed. The clock skew at SS, 58.7 ps against the 60 ps limit,
 is the thinnest of these margins.
+
+E5 and signoff-e5: the ECO with free neighbours
+-----------------------------------------------
+
+With commit 37da9af pulled into the same clone, ``make signoff NUM_CORES=12``
+found every stage up to the final report up to date and redid the ECO and the
+checks. The ECO now read signoff-e4's parasitics, by which no port register
+was more than 30 ps late, so its first step only resized three cells for setup
+and rerouted 9 nets. 4,379 routed nets within 2 um of them stayed free, which
+made the route slower than E4's but still minutes::
+
+    eco: 4379 routed nets near the rerouted ones left free
+    eco: 53896 routed nets held as special nets
+    [INFO DRT-0199]   Number of violations = 67.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: 0 router markers
+    eco: detailed route took 746 s
+
+The threshold swaps then moved ``u_core_reset.stage1`` from +35.4 ps to
++21.5 ps after the mean by their own count (its leaf buffer and that buffer's
+driver one flavour faster) and took setup at SS from -1.4 ps to +4.2 ps. The
+``signoff run`` of this ``make signoff`` stopped at once, because it was given
+``--release`` together with ``--record``, which sign-off refuses (SIGNOFF
+ERROR: a release compares its figures with the record, so the record is written
+in a run of its own). The project's scripts passed on E5: clk skew 58.7 ps at
+SS and 45.6 ps at FF, no port register beyond 30 ps (worst +23.8 ps at SS and
++24.7 ps at FF), loops as on E4, scan shift on all eight chains, four-state.
+``signoff run --record`` was then started by hand on the E5 database (run
+signoff-e5).
+
+It took 16 min 43 s on thirteen threads and gave **SIGNOFF PASS**, 27 checks,
+with ``signoff/pending`` empty, and its figures went to ``runs/signoff.csv``
+(``runs/signoff-e5/excerpts.txt`` keeps them)::
+
+    PASS  routing      6 of 6 items passed, 663 s
+    SIGNOFF PASS tnr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack in func: setup +4.2 ps at SS, +167.4 ps at TT and +225.5 ps at FF,
+hold +8.9 ps at FF; shift hold +22.2 ps at SS. Sign-off's clock skew is
+71.0 ps and its port skew 24.7 ps, the static drop 2.16% on VSS and 1.39% on
+VDD, power 40.5 mW. The ``lock`` check reads N/A in the clone, which has no
+locked copy beside it, and passes in the working tree. No
+``--release`` run has been made on E5 yet.
+

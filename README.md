@@ -21,18 +21,22 @@ synthesised cells with `MAC_UNITS` 26, 6,595 um2 of standard cells and
 6,320 um2 of macros, a 318.816 x 81.000 um core (53.0%, 3.94 to 1) and a
 323.136 x 85.320 um die. The outline is fixed from then on.
 
-**Status: not signed off.** The clean rebuild (`make signoff` from a fresh
-clone, runs S5 to signoff-e4) passed every sign-off check but routing, where
-the ECO's route left one marker, and every project script passed. The fix is
-commit 37da9af, and the routing row stands in `signoff/pending` until a run
-with it passes. The figures below are those of commit c189f9e's clean rebuild.
+**Status: SIGNOFF PASS** (run signoff-e5, `signoff run signoff/tnr.toml --record`
+on the E5 database, with `signoff/pending` empty), and every project script
+passed on the same database: loop slack, scan shift, four-state run and
+physical targets. The database comes from the clean rebuild of commit c189f9e
+(`make signoff` from a fresh clone, runs S5 to E4), with the ECO and the checks
+redone by `make signoff` at commit 37da9af in the same clone (run E5). Release
+1.0 is not yet recorded.
 
 ## Targets and results
 
 The figures come from the clean rebuild: `make signoff NUM_CORES=12` in a fresh
 clone of commit c189f9e with an empty build folder (runs S5 to E4 and
-signoff-e4, RTL of c0c4479). [runs/README.rst](runs/README.rst) records every
-run.
+signoff-e4, RTL of c0c4479), and from its ECO redone at 37da9af (E5, signed off
+in run signoff-e5: setup +4.2 ps at SS, +167.4 ps at TT and +225.5 ps at FF,
+hold +8.9 ps at FF, clock skew 71.0 ps and port skew 24.7 ps by sign-off's count).
+[runs/README.rst](runs/README.rst) records every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -48,7 +52,7 @@ run.
 | outline | 4:1, die at most 27,570 um2 | 318.816 x 81.000 um core, 323.136 x 85.320 um die (27,570 um2) | signoff-e4 (goals) |
 | SLVT share | at most 35% | 8.5% of 58,465 cells | physical targets on E4 |
 | routing layers | signals M1 to M7, supplies M8 and M9 | signals M2 to M7; grid M1, M2, M5 to M9 | R3 |
-| routing and DRC | the LEF's rules, the deck's rules | router 0 markers (R3); sign-off found 1 Corner_Spacing marker on M2 from the ECO's route; no judged DRC marker | signoff-e4 |
+| routing and DRC | the LEF's rules, the deck's rules | E4: 1 Corner_Spacing marker on M2 from the ECO's route; E5 (fixed ECO): 0, and no judged DRC marker | signoff-e4, signoff-e5 |
 | scan | eight chains, balanced | eight chains of 1,089 to 1,090 flip-flops; the shift simulation passes on all eight | scan shift on E4 |
 | ghost loops | no exception, slack at least 0 at SS and FF | SS: integrator +40.0 ps, 13-step loop +28.4 ps, hold +68.7 ps; FF: +404.4, +402.6, hold +29.2 ps; no exception covers either loop | loop slack on E4 |
 | static IR drop | at most 3% per rail | 1.94% (VSS), 1.34% (VDD) | signoff-e4 |
@@ -64,26 +68,29 @@ Closed:
   clone with an empty build folder went from synthesis to GDS, the ECO, a full
   `signoff run --record` and the project's scripts in 3 h 6 min (runs S5 to
   signoff-e4), and gave the same figures as the stage-by-stage runs up to the
-  global route;
-* port registers (DR-9): 0 of 235 clk port registers beyond 30 ps of the mean
-  at SS and FF (worst +23.7 ps), so the physical-target row has left
-  `signoff/pending`;
+  global route. Its one failure, a routing marker that the ECO's route left,
+  was fixed in commit 37da9af, and `make signoff` at that commit in the same
+  clone redid the ECO and the project's scripts on the same routed design, and
+  `signoff run --record` on it gave **SIGNOFF PASS** with `signoff/pending`
+  empty (runs E5 and signoff-e5);
+* port registers (DR-9): no clk port register beyond 30 ps of the mean at SS
+  or FF, so the physical-target row has left `signoff/pending`;
 * clock balance: a skew limit of 60 ps is derived in doc/spec.rst (Clock tree)
   and held by the physical-target script, which fails E2b's 85.4 ps (K2); the
   gated branches are built to the ungated registers' latency and repair keeps
-  off the tree, so E4 has 58.7 ps at SS and 43.6 ps at FF, with setup +7.9 ps
-  and hold +8.4 ps (against +7.0 and +7.3 ps in signoff-e2b);
-* the ECO's incremental route: nets outside the reroute set are held as
-  special nets, so its route takes minutes (E3: 4 min 47 s on four threads,
-  SIGNOFF PASS; E4: 117 s), and the step is on by default;
+  off the tree;
+* the ECO's incremental route: nets away from the reroute set are held as
+  special nets, so its route takes minutes (E3: 4 min 47 s on four threads;
+  E5: 12 min 26 s on twelve, with 4,379 neighbouring nets left free), and the
+  step is on by default;
 * the control-logic mutant that survives (a line-buffer read request) changes
   nothing at the ports, shown by hand-mutated bench runs and a proof (M3);
 * size: the specification's size table now gives the per-unit counts of
   `make synth-units` (U1) beside the plan, with the reasons for each unit over
   its plan;
-* records: the worst paths (`runs/signoff-e2b/paths.txt`) and the loop report
-  (`runs/signoff-e2b/loops.txt`) of the signed-off E2b database, and the
-  double-spacing clock rule stated as applied by `cts_post.tcl`;
+* records: the worst paths and the loop report of the signed-off E2b database
+  (`runs/signoff-e2b/`), and the double-spacing clock rule stated as applied by
+  `cts_post.tcl`;
 * the floorplan picture above, drawn from the database;
 * hand-off: `make handoff` writes GDS, abstract LEF with M8 and M9 supply pins,
   Liberty at SS, TT and FF, netlists with and without supplies, SPEF and flat
@@ -93,18 +100,17 @@ Closed:
 
 Open:
 
-* routing: sign-off of E4 (run signoff-e4) failed on one Corner_Spacing marker
-  on M2 between a net that the ECO rerouted (`net8189`) and one that it held,
-  which the router did not report. The ECO now leaves nets within 2 um of the
-  rerouted ones free (commit 37da9af). `make signoff` with the fix was running
-  on the same routed design when this page was written (runs E5 and
-  signoff-e5); the row stands in `signoff/pending` until a run passes;
-* release 1.0 waits for a SIGNOFF PASS of the clean rebuild;
-* the hand-off views were built and checked on E2b's database, not yet on the
-  clean rebuild's; the Liberty view's port timing differs from flat sign-off by
-  up to 37 ps of setup at the inputs, so quote margins from sign-off;
-* the margins are thin: clk skew 58.7 ps at SS against 60 ps, setup +7.9 ps at
-  SS and hold +8.4 ps at FF;
+* release 1.0 is not recorded: `make signoff` at 37da9af passed `--release`
+  together with `--record`, which sign-off refuses (SIGNOFF ERROR), and no
+  `--release` run of its own has been made on E5; the hand-off views were
+  built and checked on E2b's database, and the integration notes quote E2b;
+* the clean rebuild of one commit end to end: the passing database comes from
+  the clean rebuild of c189f9e with the ECO and the checks redone at 37da9af,
+  not from one fresh clone of 37da9af;
+* the Liberty view's port timing differs from flat sign-off by up to 37 ps of
+  setup at the inputs (on E2b's views), so quote margins from sign-off;
+* the margins are thin: clk skew close to its 60 ps at SS, setup and hold
+  under 10 ps;
 * the ECO's retry on DRT-1231 with held nets has not been exercised;
 * size: 50,112 synthesised cells with `MAC_UNITS` 26, above the plan's 48,000
   at the bottom of the allowed range; nothing was padded or cut.
