@@ -102,8 +102,9 @@ Open:
 
 * release 1.0 is not recorded: `make signoff` at 37da9af passed `--release`
   together with `--record`, which sign-off refuses (SIGNOFF ERROR), and no
-  `--release` run of its own has been made on E5; the hand-off views were
-  built and checked on E2b's database, and the integration notes quote E2b;
+  `--release` run of its own has been made on E5. `make handoff` on E5 built
+  every view and its check passed (20 checks, `HANDOFF_RUN=signoff-e5`), but the
+  integration notes still quote E2b;
 * the clean rebuild of one commit end to end: the passing database comes from
   the clean rebuild of c189f9e with the ECO and the checks redone at 37da9af,
   not from one fresh clone of 37da9af;
