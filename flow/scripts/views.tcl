@@ -32,11 +32,22 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/7_eco.odb
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/mode_func.sdc
-set_clock_latency -source 0 [all_clocks]
 
-# Drop the port drivers, which write_timing_model would add to every arc
-set_drive 0 [all_inputs]
+# Read the constraints without port drivers and loads
+# write_timing_model keeps a port's driving cell in its arcs (clk included)
+# and the output load in each clock-to-output delay, and the top adds its
+# own again. set_drive 0 and set_load 0 do not undo them in OpenSTA, so both
+# commands are skipped while the constraints are read.
+foreach command {set_driving_cell set_load} {
+  rename $command views_$command
+  proc $command {args} {}
+}
+read_sdc constraints/mode_func.sdc
+foreach command {set_driving_cell set_load} {
+  rename $command {}
+  rename views_$command $command
+}
+set_clock_latency -source 0 [all_clocks]
 
 # Measure the mean register arrival of each clock
 # The port budgets count from it, and the Liberty has only the earliest and
