@@ -46,14 +46,72 @@ records the commit, the run and a checksum of every file.
      - flat constraints of each mode, written from ``constraints/mode_*.sdc``
 
 Each Liberty view is written by ``write_timing_model`` for one corner at a
-time, with the clocks propagated through the built tree and the port drivers
-removed.
-The views give the shortest and longest insertion delay of ``clk`` and ``pclk``
-(``min_clock_tree_path`` and ``max_clock_tree_path``), but the port budgets
-count from the mean insertion given under Clocks. They cover ``func`` only,
-so time ``shift`` and ``capture`` from the netlist, the SPEF and the mode
-constraints. The Liberty and LEF views are derived after sign-off and were not
-judged by it.
+time, with the clocks propagated through the built tree. The constraints are
+read without their port drivers and output loads, so that the arcs hold only
+the block (``set_drive 0`` does not remove a driving cell in OpenSTA). The
+views give the shortest and longest insertion delay of ``clk`` and ``pclk``
+(``min_clock_tree_path`` and ``max_clock_tree_path``), and the comment of each
+library gives the mean register arrival from an undriven clock pin. The port
+budgets count from the mean insertion given under Clocks. The views cover
+``func`` only, so time ``shift`` and ``capture`` from the netlist, the SPEF and
+the mode constraints. The Liberty and LEF views are derived after sign-off and
+were not judged by it.
+
+Port timing of the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of E5 were compared with flat timing of the same database and the
+parasitics of run signoff-e5 (run V1), with the same constraints outside the
+block: port delays of 0 ps from the clock edge at the pin, a
+``BUFx2_ASAP7_75t_R`` driver on every input and 10 fF on every output. Without
+derates every input agrees within 7 ps. Outputs read 6 to 8 ps better in setup,
+because the ``clk`` pin is a lumped 3.3 fF in the view, which a driver charges
+faster than the routed clock net. The views carry no on-chip variation, so
+against the 5% derates of sign-off they read input slack 14 to 70 ps better,
+the long APB paths at SS the most. Each output has one clock-to-output table,
+taken from the latest arrival, which also serves hold and reads up to 18 ps
+better at FF. Take the block's port margins from sign-off, and derate the
+views at the top as you derate your own cells.
+
+.. list-table:: View slack minus flat slack in ps, range over the ports of each
+   group (positive: the view reads better), run V1
+   :header-rows: 1
+
+   * - ports
+     - SS setup
+     - SS setup, 5% OCV in flat timing
+     - FF hold
+     - FF hold, 5% OCV in flat timing
+   * - raw, vector and history inputs
+     - -0.8 to +5.7
+     - +24.5 to +31.6
+     - -0.8 to +0.6
+     - +14.3 to +17.8
+   * - ``raw_ready``, ``mv_ready``, ``hist_ready``
+     - +6.6 to +6.8
+     - +6.9 to +7.2
+     - +8.0 to +11.0
+     - +7.6 to +10.5
+   * - fused outputs
+     - +6.4 to +7.6
+     - +6.7 to +8.0
+     - +5.9 to +11.2
+     - +5.6 to +10.7
+   * - ``fused_ready``
+     - +1.5
+     - +40.0
+     - 0.0
+     - +16.5
+   * - APB inputs
+     - -1.2 to +6.4
+     - +30.2 to +70.4
+     - -1.3 to +1.0
+     - +14.3 to +20.3
+   * - APB outputs
+     - +5.9 to +7.7
+     - +6.2 to +8.1
+     - +3.0 to +18.0
+     - +2.9 to +17.1
 
 Placing the instances
 ---------------------

@@ -620,6 +620,13 @@ check budget_setup {
     set_clock_uncertainty -setup [expr {$setup_margin * 1000}] [get_clocks $clock]
     set_clock_uncertainty -hold [expr {$hold_margin * 1000}] [get_clocks $clock]
   }
+
+  # Derate the block's arcs as sign-off derates its cells
+  # The views carry no on-chip variation, and without it their inputs read
+  # 14 to 70 ps better than flat timing.
+  set_timing_derate -early [dict get $derates early]
+  set_timing_derate -late [dict get $derates late]
+
   set timed {}
   set unbudgeted {}
   foreach {name direction} $ports {
