@@ -994,7 +994,9 @@ clock-to-output table from the latest arrival, which also serves hold. The
 mean register arrival in the libraries' comment drops with the driver (clk at
 SS 389.5 to 372.3 ps, at FF 232.1 to 224.6 ps). The view check passed 20 of
 20 on both sets, with SS setup worst +46.2 ps before and +75.9 ps after, and
-FF hold +28.8 and +25.3 ps. The check applies no derate to the block's arcs,
-so its margins are optimistic by the amounts above. TT was regenerated and
-checked but not compared with flat timing.
+FF hold +28.8 and +25.3 ps. The check then applied no derate to the block's arcs,
+so its margins were optimistic by the amounts above. Since commit ef54494 it
+derates them with the func derates, and the rewritten views pass 20 of 20 with
+SS setup worst +43.5 ps (``hist_ready``) and FF hold worst +25.1 ps. TT was
+regenerated and checked but not compared with flat timing.
 
