@@ -36,12 +36,31 @@ tnr-final-picture:
 # Routed ECO, then the final GDS from its DEF
 # With TNR_ECO_REROUTE = 1 the first step repairs with new cells and routes
 # again; the second step swaps threshold flavours only.
+# The router misses spacing against the nets that the first step holds, so
+# its checker runs over the whole block before and after, and the nets of
+# each new marker between nets are routed again, for at most three rounds.
 .PHONY: tnr-eco
 tnr-eco:
 	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
 	rm -f $(RESULTS_DIR)/7_eco.*
 	if [ "$(TNR_ECO_REROUTE)" = 1 ]; then \
-		$(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/7_eco.log $(TNR_SCRIPTS)/eco.tcl; \
+		TNR_ECO_CHECK_ODB=$(RESULTS_DIR)/6_final.odb TNR_ECO_CHECK_REPORT=$(REPORTS_DIR)/7_eco_check_0.rpt \
+			$(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/7_eco_check_0.log $(TNR_SCRIPTS)/eco_check.tcl || exit 1; \
+		$(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/7_eco.log $(TNR_SCRIPTS)/eco.tcl || exit 1; \
+		round=1; \
+		while :; do \
+			TNR_ECO_CHECK_ODB=$(RESULTS_DIR)/7_eco.odb TNR_ECO_CHECK_REPORT=$(REPORTS_DIR)/7_eco_check_$$round.rpt \
+				$(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/7_eco_check_$$round.log $(TNR_SCRIPTS)/eco_check.tcl || exit 1; \
+			status=0; \
+			python3 $(TNR_SCRIPTS)/eco_markers.py $(REPORTS_DIR)/7_eco_check_0.rpt $(REPORTS_DIR)/7_eco_check_$$round.rpt \
+				$(REPORTS_DIR)/7_eco_reroute_$$round.txt || status=$$?; \
+			if [ $$status = 0 ]; then break; fi; \
+			if [ $$status != 1 ]; then exit 1; fi; \
+			if [ $$round -ge 3 ]; then echo "eco: new router markers remain after three rounds"; exit 1; fi; \
+			TNR_ECO_REROUTE_FILE=$(REPORTS_DIR)/7_eco_reroute_$$round.txt \
+				$(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/7_eco_reroute_$$round.log $(TNR_SCRIPTS)/eco.tcl || exit 1; \
+			round=$$((round + 1)); \
+		done; \
 	else \
 		for suffix in odb sdc spef; do cp $(RESULTS_DIR)/6_final.$$suffix $(RESULTS_DIR)/7_eco.$$suffix; done; \
 	fi

@@ -1,7 +1,18 @@
 # Routed ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+
+# Start from the routed design, or from the ECO's own result when only the
+# nets that the router check named are routed again
+set reroute_file ""
+if {[info exists ::env(TNR_ECO_REROUTE_FILE)]} {
+  set reroute_file $::env(TNR_ECO_REROUTE_FILE)
+}
+if {$reroute_file eq ""} {
+  load_design 6_final.odb 6_final.sdc
+} else {
+  load_design 7_eco.odb 7_eco.sdc
+}
 source $::env(TNR_SCRIPTS)/stage_summary.tcl
 source $::env(TNR_SCRIPTS)/scan_common.tcl
 source $::env(TNR_SCRIPTS)/clock_report.tcl
@@ -98,13 +109,19 @@ proc eco_hold_nets {block reroute margin} {
   # router (run E4, one Corner_Spacing/M2 marker at sign-off). Nets whose
   # guides come within the margin of a rerouted net's guides stay routed
   # nets, so the router checks the new wires against them and can move them.
-  set areas {}
+  # Each guide gives its own area, binned on a 10 um grid, so that a long
+  # clock net frees only its neighbours and not every net in its bounding
+  # box (run E6: 24,548 nets free and 30 minutes of routing).
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set bins {}
   foreach net [dict keys $reroute] {
-    set box [eco_guide_box $net]
-    if {[llength $box]} {
-      lassign $box x_min y_min x_max y_max
-      lappend areas [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] \
-        [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      set area [list [expr {[$rect xMin] - $margin}] [expr {[$rect yMin] - $margin}] \
+        [expr {[$rect xMax] + $margin}] [expr {[$rect yMax] + $margin}]]
+      foreach key [eco_bins $area $bin] {
+        dict lappend bins $key $area
+      }
     }
   }
 
@@ -115,16 +132,30 @@ proc eco_hold_nets {block reroute margin} {
     if {[$net isSpecial] || $wire eq "NULL" || [dict exists $reroute $net]} {
       continue
     }
-    set box [eco_guide_box $net]
     set inside 0
-    if {[llength $box]} {
-      lassign $box x_min y_min x_max y_max
-      foreach area $areas {
-        lassign $area area_x_min area_y_min area_x_max area_y_max
-        if {$x_min <= $area_x_max && $x_max >= $area_x_min && $y_min <= $area_y_max && $y_max >= $area_y_min} {
-          set inside 1
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      set x_min [$rect xMin]
+      set y_min [$rect yMin]
+      set x_max [$rect xMax]
+      set y_max [$rect yMax]
+      foreach key [eco_bins [list $x_min $y_min $x_max $y_max] $bin] {
+        if {![dict exists $bins $key]} {
+          continue
+        }
+        foreach area [dict get $bins $key] {
+          lassign $area area_x_min area_y_min area_x_max area_y_max
+          if {$x_min <= $area_x_max && $x_max >= $area_x_min && $y_min <= $area_y_max && $y_max >= $area_y_min} {
+            set inside 1
+            break
+          }
+        }
+        if {$inside} {
           break
         }
+      }
+      if {$inside} {
+        break
       }
     }
     if {$inside} {
@@ -170,20 +201,16 @@ proc eco_hold_nets {block reroute margin} {
   return $held
 }
 
-# Return the bounding box of a net's guides in database units, or nothing
-proc eco_guide_box {net} {
-  set box {}
-  foreach guide [$net getGuides] {
-    set rect [$guide getBox]
-    if {![llength $box]} {
-      set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    } else {
-      lassign $box x_min y_min x_max y_max
-      set box [list [expr {min($x_min, [$rect xMin])}] [expr {min($y_min, [$rect yMin])}] \
-        [expr {max($x_max, [$rect xMax])}] [expr {max($y_max, [$rect yMax])}]]
+# Return the keys of the grid bins that a box touches
+proc eco_bins {box bin} {
+  lassign $box x_min y_min x_max y_max
+  set keys {}
+  for {set x [expr {$x_min / $bin}]} {$x <= $x_max / $bin} {incr x} {
+    for {set y [expr {$y_min / $bin}]} {$y <= $y_max / $bin} {incr y} {
+      lappend keys $x,$y
     }
   }
-  return $box
+  return $keys
 }
 
 # Give a held net back its wire and guides
@@ -202,100 +229,8 @@ proc eco_release_net {net wire guides} {
   }
 }
 
-# Read parasitics, signoff's where a run left them
-foreach {scene signoff_corner} {slow SS fast FF} {
-  set spef $::env(TNR_ECO_SPEF_DIR)/$signoff_corner.spef
-  if {![file exists $spef]} {
-    set spef $::env(RESULTS_DIR)/6_final.spef
-  }
-  puts "eco: $scene parasitics from $spef"
-  read_spef -corner $scene $spef
-}
-tnr_stage_summary $::env(REPORTS_DIR)/7_eco_before.rpt {}
-eco_lap "reading parasitics"
-
-# Find what violates
-set setup [expr {min([scene_slack slow max], [scene_slack fast max])}]
-set hold [expr {min([scene_slack slow min], [scene_slack fast min])}]
-set slew [sta::max_slew_violation_count]
-set capacitance [sta::max_capacitance_violation_count]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-  $setup $hold $slew $capacitance]
-
-set block [ord::get_db_block]
-set clock_nets [eco_port_leaves clk $::env(TNR_ECO_PORT_LIMIT_PS)]
-if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && ![llength $clock_nets]} {
-  puts "eco: nothing violates, the routed design is written unchanged"
-} else {
-  # Record the cells as they stand
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-
-  # Repair on the routed parasitics
-  # The earlier stages keep margins for routing to spend. Here the wires are
-  # final, so repair aims at the limits themselves and a few ps of hold, and
-  # touches as few nets as it can, but takes every failing endpoint.
-  set ::env(SLEW_MARGIN) 0
-  set ::env(CAP_MARGIN) 0
-  set ::env(HOLD_SLACK_MARGIN) $::env(TNR_ECO_HOLD_MARGIN_PS)
-  set ::env(TNS_END_PERCENT) 100
-  remove_fillers
-  global_route -start_incremental
-  set_dont_use $::env(DONT_USE_CELLS)
-  repair_design_helper
-  repair_timing_helper
-  eco_lap "repair"
-
-  # Place only new and resized cells
-  set touched {}
-  set added 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
-    } else {
-      lappend touched $inst
-      if {![dict exists $before $name]} {
-        incr added
-      }
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  puts "eco: [llength $touched] cells added or resized ($added added)"
-  eco_lap "placement"
-
-  # Reroute the nets of the touched cells
-  set nets {}
-  foreach net $clock_nets {
-    dict set nets $net 1
-  }
-  foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets $net 1
-      }
-    }
-  }
-  foreach net [dict keys $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [dict size $nets] nets to reroute"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  eco_lap "global route"
-
+# Route the nets that lost their wires, with the others held
+proc eco_route {block nets label} {
   # Hold the other nets
   set held [eco_hold_nets $block $nets [expr {round(2.0 * [$block getDbUnitsPerMicron])}]]
   puts "eco: [dict size $held] routed nets held as special nets"
@@ -307,7 +242,7 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && ![llength $c
     odb::dbAccessPoint_destroy $access_point
   }
   eco_lap "holding nets"
-  set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
+  set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc_$label.rpt -verbose 1]
 
   # Route, and clear a pin that the router finds without access (DRT-1231).
   # It stopped so on routed blocks, at pins that the ECO never touched: the
@@ -369,10 +304,130 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && ![llength $c
     eco_release_net $net {*}$saved
   }
   eco_lap "releasing nets"
+}
 
-  # Fill and connect
-  filler_placement $::env(FILL_CELLS)
-  global_connect
+set block [ord::get_db_block]
+if {$reroute_file ne ""} {
+  # Route the named nets again
+  set nets {}
+  set stream [open $reroute_file]
+  foreach name [split [string trim [read $stream]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      error "eco: $name in $reroute_file is not a signal net of the block"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set nets $net 1
+  }
+  close $stream
+  puts "eco: [dict size $nets] nets from $reroute_file to reroute"
+  if {![dict size $nets]} {
+    error "eco: $reroute_file names no net"
+  }
+  eco_route $block $nets repair
+} else {
+  # Read parasitics, signoff's where a run left them
+  foreach {scene signoff_corner} {slow SS fast FF} {
+    set spef $::env(TNR_ECO_SPEF_DIR)/$signoff_corner.spef
+    if {![file exists $spef]} {
+      set spef $::env(RESULTS_DIR)/6_final.spef
+    }
+    puts "eco: $scene parasitics from $spef"
+    read_spef -corner $scene $spef
+  }
+  tnr_stage_summary $::env(REPORTS_DIR)/7_eco_before.rpt {}
+  eco_lap "reading parasitics"
+
+  # Find what violates
+  set setup [expr {min([scene_slack slow max], [scene_slack fast max])}]
+  set hold [expr {min([scene_slack slow min], [scene_slack fast min])}]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $setup $hold $slew $capacitance]
+
+  set block [ord::get_db_block]
+  set clock_nets [eco_port_leaves clk $::env(TNR_ECO_PORT_LIMIT_PS)]
+  if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && ![llength $clock_nets]} {
+    puts "eco: nothing violates, the routed design is written unchanged"
+  } else {
+    # Record the cells as they stand
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    # Repair on the routed parasitics
+    # The earlier stages keep margins for routing to spend. Here the wires are
+    # final, so repair aims at the limits themselves and a few ps of hold, and
+    # touches as few nets as it can, but takes every failing endpoint.
+    set ::env(SLEW_MARGIN) 0
+    set ::env(CAP_MARGIN) 0
+    set ::env(HOLD_SLACK_MARGIN) $::env(TNR_ECO_HOLD_MARGIN_PS)
+    set ::env(TNS_END_PERCENT) 100
+    remove_fillers
+    global_route -start_incremental
+    set_dont_use $::env(DONT_USE_CELLS)
+    repair_design_helper
+    repair_timing_helper
+    eco_lap "repair"
+
+    # Place only new and resized cells
+    set touched {}
+    set added 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+        }
+      } else {
+        lappend touched $inst
+        if {![dict exists $before $name]} {
+          incr added
+        }
+      }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    puts "eco: [llength $touched] cells added or resized ($added added)"
+    eco_lap "placement"
+
+    # Reroute the nets of the touched cells
+    set nets {}
+    foreach net $clock_nets {
+      dict set nets $net 1
+    }
+    foreach inst $touched {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets $net 1
+        }
+      }
+    }
+    foreach net [dict keys $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: [dict size $nets] nets to reroute"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    eco_lap "global route"
+
+    eco_route $block $nets route
+
+    # Fill and connect
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+  }
 }
 
 # Give each net that shares its name with a cell a name of its own, because
