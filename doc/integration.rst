@@ -1,9 +1,9 @@
 Hungerford-TNR integration notes
 ================================
 
-.. |release| replace:: signoff-e2b
-.. |eco| replace:: E2b
-.. |checks| replace:: K1
+.. |release| replace:: signoff-e7
+.. |eco| replace:: E7
+.. |checks| replace:: K3
 
 Hungerford-TNR is delivered as one flat ASAP7 hard macro, ``tnr_top``, with an
 outline of 323.136 x 85.320 um. The chip carries two instances, one per ISP
@@ -19,10 +19,12 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/tnr/handoff/`` from the database
-``7_eco`` of run |eco|, which run |release| signed off. The database was built
-from the RTL of commit c0c4479, with the flow of commit 699802a up to detailed
-routing and the ECO stage of commit 65f7ce0. ``MANIFEST.json`` in the folder
-records the commit, the run and a checksum of every file.
+``7_eco`` of run |eco|, which run |release| signed off and run release-1.0
+signed off again for release 1.0. The database was built from the RTL of commit
+c0c4479 by ``make signoff`` in a fresh clone of commit e786f0e up to the final
+report (runs S6 to F4), with the ECO stage of commit 390e4e3.
+``MANIFEST.json`` in the folder records the commit, the run and a checksum of
+every file.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +187,10 @@ arrival is no earlier than that of ``clk``, because the test modes time both
 clocks together.
 
 The insertion delays below were measured by ``scripts/physical_targets`` in
-run |checks|, from the clock pin to the register clock pins.
+run |checks|, from the clock pin to the register clock pins, with a
+``BUFx2_ASAP7_75t_R`` driving the pin as in sign-off. The Liberty views count
+from an undriven pin and give about 17 ps less at SS (their comment gives the
+mean, run V1). Your own clock driver takes the place of the BUFx2.
 
 .. list-table::
    :header-rows: 1
@@ -196,12 +201,12 @@ run |checks|, from the clock pin to the register clock pins.
      - mean insertion at FF (range)
    * - ``clk``
      - 889 ps
-     - 379.8 ps (342.7 to 428.1)
-     - 229.1 ps (205.3 to 256.8)
+     - 389.5 ps (361.3 to 420.0)
+     - 232.1 ps (211.3 to 256.9)
    * - ``pclk``
      - 10 ns
-     - 437.3 ps (415.3 to 451.9)
-     - 255.9 ps (237.8 to 266.5)
+     - 442.3 ps (416.7 to 464.2)
+     - 259.5 ps (238.4 to 274.1)
 
 Port budgets
 ~~~~~~~~~~~~
@@ -327,7 +332,7 @@ In ``shift`` every clock gate is open through its test enable, and the SRAM
 chip and write enables are held low, so the memories keep their contents. Drive
 ``clk`` and ``pclk`` of an instance from the same test clock in ``shift``,
 because the block is timed there with both pins switching together (run
-|release|: hold +7.8 ps at SS and +7.3 ps at FF). No mode times a change of
+|release|: hold +22.2 ps at SS and +8.9 ps at FF). No mode times a change of
 ``scan_en``, so switch it while the clocks are stopped or several test clocks
 before the first shift or capture edge.
 
@@ -448,18 +453,13 @@ be built and signed off again.
 Known limits
 ------------
 
-* The margins are thin. Run |release| has setup +7.0 ps at SS and hold +7.3 ps
-  at FF, and the ``clk`` tree spreads 85.4 ps at SS (run |checks|).
-* Two of 235 ``clk`` port registers lie more than the 30 ps that the
-  architecture allows from the mean arrival at SS, the worst being
-  ``u_core_reset.stage1`` at +32.4 ps (run |checks|). Sign-off allows 44.45 ps
-  and passes, and the port budgets above already include this spread.
-* The signed-off database comes from threshold swaps alone (run |eco|). The
-  ECO step that repairs with new cells and routes again now takes minutes and
-  is on by default.
-* A clean ``make signoff`` from a fresh clone (runs S5 to signoff-e4) balanced
-  the clock tree (58.7 ps of skew at SS) and put every port register within
-  30 ps of the mean, but its sign-off failed on one routing marker that the
-  ECO's route left. With the ECO fixed, its database passed sign-off (run
-  signoff-e5). The views and figures on this page still come from run |eco|
-  until they are rebuilt from that database.
+* The margins are thin. Run |release| has setup +7.9 ps at SS and hold
+  +8.9 ps at FF, and the ``clk`` tree spreads 58.7 ps at SS against the 60 ps
+  that the specification derives (run |checks|).
+* The Liberty views carry no on-chip variation, and each output has one
+  clock-to-output table for setup and hold (see Port timing of the views).
+* The SRAMs are the platform's abstract model (see SRAM model).
+* No ATPG pattern set is delivered. The chains are proven by a shift
+  simulation of the netlist, not by a fault simulation.
+* Sign-off judged DRC and LVS on the block alone, with each SRAM as its
+  outline. The merged chip layout must pass the chip's own runs.

@@ -262,6 +262,33 @@ that the stage did not reach the figure.
      - -
      - 0 router markers, 0 at sign-off
      - 3 cells resized, 9 nets rerouted (route 746 s), 24 cells and 2 clock buffers swapped; SIGNOFF PASS (signoff-e5)
+   * - S6 to F4
+     - e786f0e (RTL c0c4479), fresh clone
+     - synthesis to final report, ``make signoff NUM_CORES=12``
+     - -4.5 (F4)
+     - -
+     - -
+     - 0
+     - 0 router markers
+     - the same figures as S5 to F3 at every stage
+   * - E6
+     - e786f0e (RTL c0c4479), on F4
+     - ECO, nets near the rerouted ones left free by bounding box
+     - +7.9 (FF +226.1)
+     - 0
+     - +32.4 (FF +8.4)
+     - -
+     - 0 router markers; sign-off found 1
+     - 4 cells added, 19 nets rerouted with 24,548 nets free (route 1,791 s), 26 cells swapped; SIGNOFF FAIL (signoff-e6, routing)
+   * - E7
+     - 390e4e3 (RTL c0c4479), on F4
+     - ECO again, free areas per guide, router check before and after
+     - +7.9 (FF +225.5)
+     - 0
+     - +32.4 (FF +8.9)
+     - -
+     - 0 router markers, no new checker marker, 0 at sign-off
+     - 4 cells resized, 14 nets rerouted with 4,242 nets free (route 772 s), 2 clock buffers swapped; SIGNOFF PASS (signoff-e7)
 
 Bench and checks
 ----------------
@@ -321,6 +348,14 @@ Bench and checks
      - e841cf1 (RTL c0c4479)
      - ``signoff run --only bench,coverage``
      - 12 runs pass, 1,000 pixels per 1,000 clocks, coverage 100% of 723 lines and 324 branches
+   * - K3
+     - 390e4e3 (RTL c0c4479)
+     - ``make signoff``'s scripts on the E7 database: loop slack, four-state run, scan shift, physical targets
+     - all pass. Loops at SS: integrator +40.0 ps, 13-step loop +28.4 ps, hold +68.7 ps; at FF: +404.4, +402.6, hold +29.2 ps. Scan shift: all eight chains. Physical targets: SLVT 8.5%, clk 389.5 ps mean at SS (skew 58.7 ps) and 232.1 ps at FF (45.6 ps), pclk 442.3 ps (47.5 ps) and 259.5 ps (35.7 ps), no port register beyond 30 ps (worst +23.8 ps at SS, +24.7 ps at FF)
+   * - X1
+     - 390e4e3 (RTL c0c4479)
+     - ``flow/scripts/eco_markers.py`` on the router checker's reports of 6_final and E6
+     - fails as it should: 2 new markers between nets, one of them sign-off's Corner_Spacing marker of signoff-e6
    * - V1
      - fa842e0 (RTL c0c4479)
      - Liberty views of E5 against flat timing with signoff-e5's parasitics, every timed port, SS and FF, then ``scripts/check_handoff.tcl``
@@ -999,4 +1034,113 @@ so its margins were optimistic by the amounts above. Since commit ef54494 it
 derates them with the func derates, and the rewritten views pass 20 of 20 with
 SS setup worst +43.5 ps (``hist_ready``) and FF hold worst +25.1 ps. TT was
 regenerated and checked but not compared with flat timing.
+
+
+Clean rebuild at e786f0e: S6 to signoff-e6
+------------------------------------------
+
+``make signoff NUM_CORES=12`` ran as one command in a fresh clone of commit
+e786f0e, with ``build/`` a link to an empty folder and ``signoff/pending``
+empty. It took 3 h 24 min 46 s. The stage times come from the flow's elapsed
+table and the log times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+   * - synthesis
+     - 3 min 44 s
+   * - floorplan and grid
+     - 1 min 50 s
+   * - placement, scan swap and stitch
+     - 12 min 11 s
+   * - clock tree and repair
+     - 14 min 3 s
+   * - global route, repair and gate
+     - 21 min 15 s
+   * - detailed route
+     - 1 h 17 min 44 s
+   * - fill, final report, GDS and pictures
+     - 6 min 47 s
+   * - ECO, both steps, GDS and pictures
+     - 38 min 40 s
+   * - ``signoff run --record``, then loop slack, four-state run, scan shift and physical targets
+     - 27 min 10 s
+
+Every stage up to the final report gave the same figures as the rebuild of
+c189f9e (S5 to F3), so the flow repeats exactly at twelve threads. The ECO
+found no signoff parasitics in the fresh folder and read its own, so its first
+step did what E4's did: it moved the leaf of ``u_core_reset.stage1`` one level
+up its tree, added four cells and rerouted 19 nets, one of them the clock net
+``clknet_3_0_0_clk_regs``. Nets were left free when the bounding box of their
+guides came within 2 um of a rerouted net's, and the clock net's box freed
+24,548 nets, so the route took 1,791 s. The threshold swaps then took setup at
+SS from -3.3 ps to +7.9 ps.
+
+Sign-off (run signoff-e6) failed on one routing item::
+
+    FAIL  routing      5 of 6 items passed, 976 s
+            fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _43002_ and net8641 at 86.404 13.095 um
+    SIGNOFF FAIL tnr (not signed off): 26 passed; failed: routing
+
+Every other check passed with E4's figures (setup +7.9 ps at SS, hold +8.4 ps
+at FF, clock skew 71.0 ps, port skew 23.7 ps, drop 1.94%), and every project
+script passed (clk skew 58.7 ps at SS and 43.6 ps at FF, port registers worst
++23.7 ps and +19.7 ps, loops at SS +40.0, +28.4 and hold +68.7 ps, FF hold
++29.2 ps, scan shift on all eight chains, four-state run).
+
+The router's own checker (``check_drc``) on the E6 database names the same
+marker, which the router's route had not reported. One of the two nets was held
+as a special net, and the router checks no corner spacing against held shapes,
+however wide the free area around the rerouted nets. The checker also reports
+about 200 markers on the whole block that sign-off does not count, most of
+them within one net. They stand on the routed design before the ECO too
+(6_final: 198 markers, 31 of them between nets), so only the markers that the
+ECO's route adds mean anything. ``flow/scripts/eco_markers.py`` compares the
+two reports and names them. On 6_final against E6 it fails as it should::
+
+    eco_markers: 31 markers between nets before the route, 33 after, 2 new
+    eco_markers:   Corner Spacing srcs: net:net8641 net:_43002_ bbox = (86.3960, 13.0860) - (86.4130, 13.1040) on Layer M2
+    eco_markers:   Lef58EolKeepOut srcs: net:net8158 net:_46226_ bbox = (160.6140, 73.8040) - (160.6320, 73.8050) on Layer M3
+
+Since commit 390e4e3 the ECO checks the block before and after its route, each
+check in a session of its own, and routes the nets of every new marker between
+nets again, for at most three rounds, then fails. Free areas are now taken per
+guide on a 10 um grid, so a rerouted clock net frees only its neighbours.
+
+E7 and signoff-e7: the ECO with the router check
+------------------------------------------------
+
+With commit 390e4e3 pulled into the same clone, ``make signoff NUM_CORES=12``
+found every stage up to the final report up to date (it merged the GDS again,
+17 s) and redid the ECO, sign-off and the scripts. The ECO read signoff-e6's
+parasitics, by which no port register was beyond 30 ps, so its first step only
+resized four cells for setup at SS (-7.8 ps before) and rerouted 14 nets. The
+free areas per guide left 4,242 nets free instead of 24,548::
+
+    eco_check: 6_final.odb checked in 113 s
+    eco: 4242 routed nets near the rerouted ones left free
+    eco: 54028 routed nets held as special nets
+    eco: 0 router markers
+    eco: detailed route took 772 s
+    eco_check: 7_eco.odb checked in 95 s
+    eco_markers: 31 markers between nets before the route, 31 after, 0 new
+
+The threshold step swapped the leaf buffer of ``u_core_reset.stage1`` and its
+driver one flavour faster (+35.4 ps to +21.5 ps after the mean by its count)
+and found setup at +7.9 ps, so it swapped no logic cell. The whole ECO target,
+with both checks, the GDS and the pictures, took 26 min 20 s. ``signoff run
+--record`` (run signoff-e7, 17 min 40 s) gave **SIGNOFF PASS**, 27 checks,
+``signoff/pending`` empty::
+
+    PASS  routing      6 of 6 items passed, 701 s
+    SIGNOFF PASS tnr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack in func: setup +7.9 ps at SS, +167.4 ps at TT and +225.5 ps at
+FF, hold +8.9 ps at FF; shift hold +22.2 ps at SS. Clock skew 71.0 ps, port
+skew 24.7 ps, drop 2.16% on VSS, power 40.5 mW. Mutants: 26 of 30 and 19 of 20
+in control logic (signoff-e5 read 20 of 20 on the same RTL, so one control
+mutant is decided differently from run to run, both above the bar of 14).
+``runs/signoff-e7/`` keeps the excerpts, the worst paths and the loop report.
 

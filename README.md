@@ -10,7 +10,7 @@ one flat ASAP7 macro (`tnr_top`) with nine 256x64 SRAMs, built for 1.125 GHz
 
 ![Floorplan of the routed block](doc/images/tnr_floorplan.png)
 
-The picture shows the routed block of run E4 from its database: the nine SRAMs
+The picture shows the routed block of run E4 from its database (E7 differs from it only by the ECO's few cells): the nine SRAMs
 along the north edge (line buffer LB0 to LB2 at the west end, history band H0
 to H5 at the east end), the central region framed in blue, the cell density as
 a heat map, and the pins by edge and interface. It is drawn by
@@ -21,98 +21,124 @@ synthesised cells with `MAC_UNITS` 26, 6,595 um2 of standard cells and
 6,320 um2 of macros, a 318.816 x 81.000 um core (53.0%, 3.94 to 1) and a
 323.136 x 85.320 um die. The outline is fixed from then on.
 
-**Status: SIGNOFF PASS** (run signoff-e5, `signoff run signoff/tnr.toml --record`
-on the E5 database, with `signoff/pending` empty), and every project script
+**Status: SIGNOFF PASS** (run signoff-e7, `signoff run signoff/tnr.toml --record`
+on the E7 database, with `signoff/pending` empty), and every project script
 passed on the same database: loop slack, scan shift, four-state run and
-physical targets. The database comes from the clean rebuild of commit c189f9e
-(`make signoff` from a fresh clone, runs S5 to E4), with the ECO and the checks
-redone by `make signoff` at commit 37da9af in the same clone (run E5). Release
-1.0 is not yet recorded.
+physical targets. The routed design comes from `make signoff NUM_CORES=12` in a
+fresh clone of commit e786f0e (runs S6 to F4, the same figures as every
+earlier rebuild). That run's ECO (E6) left one routing marker, and sign-off
+failed on it (signoff-e6). The ECO was fixed in commit 390e4e3, and `make
+signoff` at that commit in the same clone redid the ECO, sign-off and the
+scripts (E7). Release 1.0 is described below.
 
 ## Targets and results
 
-The figures come from the clean rebuild: `make signoff NUM_CORES=12` in a fresh
-clone of commit c189f9e with an empty build folder (runs S5 to E4 and
-signoff-e4, RTL of c0c4479), and from its ECO redone at 37da9af (E5, signed off
-in run signoff-e5: setup +4.2 ps at SS, +167.4 ps at TT and +225.5 ps at FF,
-hold +8.9 ps at FF, clock skew 71.0 ps and port skew 24.7 ps by sign-off's count).
+The figures come from run signoff-e7 and the project scripts that the same
+`make signoff` ran on E7 (RTL of c0c4479, flow of 390e4e3).
 [runs/README.rst](runs/README.rst) records every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps, slack at least 0 | +7.9 ps at SS, +176.4 ps at TT, +226.1 ps at FF (func) | signoff-e4 |
-| hold in func, shift and capture, 8 ps uncertainty | slack at least 0 | +8.4 ps worst (FF); shift +24.0 ps at SS and +8.4 ps at FF | signoff-e4 |
-| port registers | within 5% of the period (44.45 ps) of the mean arrival; the architecture asks 30 ps | sign-off port skew 23.7 ps; project script: 0 of 235 clk port registers beyond 30 ps, worst +23.7 ps at SS and +19.7 ps at FF | signoff-e4, physical targets on E4 |
-| clock skew (derived in doc/spec.rst, Clock tree) | at most 60 ps at SS and FF | clk 58.7 ps at SS and 43.6 ps at FF, pclk 47.5 ps and 35.7 ps | physical targets on E4 |
-| clock insertion and slew | sign-off bars | clk 389.7 ps mean at SS (361.3 to 420.0) and 232.2 ps at FF; pclk 442.3 ps and 259.6 ps; clock slew 43.7 ps | signoff-e4, physical targets on E4 |
-| APB clock | 10 ns | met | signoff-e4 |
-| throughput | at least 995 pixels per 1,000 clocks | 1000 | signoff-e4 (bench) |
-| size | about 48,000 cells, `MAC_UNITS` 26 to 32 | 50,112 synthesised cells with `MAC_UNITS` 26 (55,475 over the units, U1); the plan's estimate was low, see doc/spec.rst, Size | S5, U1 |
-| utilization | 53% at the start | 53.0% at floorplan, 56.6% routed | P5, signoff-e4 |
-| outline | 4:1, die at most 27,570 um2 | 318.816 x 81.000 um core, 323.136 x 85.320 um die (27,570 um2) | signoff-e4 (goals) |
-| SLVT share | at most 35% | 8.5% of 58,465 cells | physical targets on E4 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps, slack at least 0 | +7.9 ps at SS, +167.4 ps at TT, +225.5 ps at FF (func) | signoff-e7 |
+| hold in func, shift and capture, 8 ps uncertainty | slack at least 0 | +8.9 ps worst (FF); shift +22.2 ps at SS and +8.9 ps at FF | signoff-e7 |
+| port registers | within 5% of the period (44.45 ps) of the mean arrival; the architecture asks 30 ps | sign-off port skew 24.7 ps; project script: 0 of 235 clk port registers beyond 30 ps, worst +23.8 ps at SS and +24.7 ps at FF | signoff-e7, physical targets on E7 |
+| clock skew (derived in doc/spec.rst, Clock tree) | at most 60 ps at SS and FF | clk 58.7 ps at SS and 45.6 ps at FF, pclk 47.5 ps and 35.7 ps | physical targets on E7 |
+| clock insertion and slew | sign-off bars | clk 389.5 ps mean at SS (361.3 to 420.0) and 232.1 ps at FF; pclk 442.3 ps and 259.5 ps; clock slew 43.7 ps | signoff-e7, physical targets on E7 |
+| APB clock | 10 ns | met | signoff-e7 |
+| throughput | at least 995 pixels per 1,000 clocks | 1000 | signoff-e7 (bench) |
+| size | about 48,000 cells, `MAC_UNITS` 26 to 32 | 50,112 synthesised cells with `MAC_UNITS` 26 (55,475 over the units, U1); the plan's estimate was low, see doc/spec.rst, Size | S6 to F4, U1 |
+| utilization | 53% at the start | 53.0% at floorplan, 56.6% routed | S6 to F4, signoff-e7 |
+| outline | 4:1, die at most 27,570 um2 | 318.816 x 81.000 um core, 323.136 x 85.320 um die (27,570 um2) | signoff-e7 (goals) |
+| SLVT share | at most 35% | 8.5% of 58,461 cells | physical targets on E7 |
 | routing layers | signals M1 to M7, supplies M8 and M9 | signals M2 to M7; grid M1, M2, M5 to M9 | R3 |
-| routing and DRC | the LEF's rules, the deck's rules | E4: 1 Corner_Spacing marker on M2 from the ECO's route; E5 (fixed ECO): 0, and no judged DRC marker | signoff-e4, signoff-e5 |
-| scan | eight chains, balanced | eight chains of 1,089 to 1,090 flip-flops; the shift simulation passes on all eight | scan shift on E4 |
-| ghost loops | no exception, slack at least 0 at SS and FF | SS: integrator +40.0 ps, 13-step loop +28.4 ps, hold +68.7 ps; FF: +404.4, +402.6, hold +29.2 ps; no exception covers either loop | loop slack on E4 |
-| static IR drop | at most 3% per rail | 1.94% (VSS), 1.34% (VDD) | signoff-e4 |
-| power | (reported) | 40.5 mW | signoff-e4 |
-| bench coverage | 90% of lines and branches | 100% and 100% | signoff-e4 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20; the five survivors change nothing at the ports (runs/README.rst) | signoff-e4, M3 |
+| routing and DRC | the LEF's rules, the deck's rules | 0 router markers, no judged DRC marker (E6 had one Corner_Spacing marker from the ECO's route) | signoff-e7, signoff-e6 |
+| scan | eight chains, balanced | eight chains of 1,089 to 1,090 flip-flops; the shift simulation passes on all eight | scan shift on E7 |
+| ghost loops | no exception, slack at least 0 at SS and FF | SS: integrator +40.0 ps, 13-step loop +28.4 ps, hold +68.7 ps; FF: +404.4, +402.6, hold +29.2 ps; no exception covers either loop | loop slack on E7 |
+| static IR drop | at most 3% per rail | 2.16% (VSS), 1.39% (VDD) | signoff-e7 |
+| power | (reported) | 40.5 mW | signoff-e7 |
+| bench coverage | 90% of lines and branches | 100% and 100% | signoff-e7 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20; the survivors change nothing at the ports (runs/README.rst) | signoff-e7, M3 |
+
+## Release 1.0
+
+Release 1.0 is the routed `tnr_top` of database E7: the RTL of commit c0c4479
+(RTL freeze), built by `make signoff NUM_CORES=12` in a fresh clone of commit
+e786f0e up to the final report (runs S6 to F4), with the ECO stage of commit
+390e4e3 (run E7). Run signoff-e7 recorded its figures, and run release-1.0
+(`signoff run signoff/tnr.toml --release` in the working tree, on the same
+database) signed it off with nothing pending. Main figures: setup +7.9 ps at
+SS, hold +8.9 ps at FF, clk skew 58.7 ps at SS, no port register beyond 30 ps,
+static drop 2.16% of 3%, 40.5 mW, 50,112 synthesised cells, 58,461 placed
+cells, 56.6% utilization. `make handoff` builds the views from it
+(doc/integration.rst).
+
+Not checked, and why:
+
+* timing, power and layout through the SRAMs rest on the platform's abstract
+  model (typical Liberty only, no layout inside the outline), so they are
+  estimates, and a real memory needs a new build and sign-off;
+* the Liberty and LEF views are derived after sign-off and are not judged by
+  it; the project's view check reads them (run V1 compares them with flat
+  timing);
+* no ATPG pattern set or fault coverage: the scan chains are shown by a shift
+  simulation of the netlist;
+* antenna rules (the kit has none), dynamic drop and electromigration are not
+  checked;
+* the chip-level merge, DRC and LVS, and timing with the views at the top.
 
 ## What is closed and what is open
 
 Closed:
 
+* sign-off: SIGNOFF PASS on E7 (signoff-e7, and release-1.0 with
+  `--release`), `signoff/pending` empty, every project script passing on the
+  same database (K3);
 * the clean rebuild runs as one command: `make signoff NUM_CORES=12` in a fresh
-  clone with an empty build folder went from synthesis to GDS, the ECO, a full
-  `signoff run --record` and the project's scripts in 3 h 6 min (runs S5 to
-  signoff-e4), and gave the same figures as the stage-by-stage runs up to the
-  global route. Its one failure, a routing marker that the ECO's route left,
-  was fixed in commit 37da9af, and `make signoff` at that commit in the same
-  clone redid the ECO and the project's scripts on the same routed design, and
-  `signoff run --record` on it gave **SIGNOFF PASS** with `signoff/pending`
-  empty (runs E5 and signoff-e5);
+  clone of e786f0e with an empty build folder ran synthesis to GDS, the ECO, a
+  full `signoff run --record` and the project's scripts in 3 h 25 min (runs S6
+  to signoff-e6), and gave the same figures as the rebuild of c189f9e at every
+  stage up to the final report;
+* the ECO's route: nets away from the reroute set are held as special nets,
+  free areas are taken per guide, and the router's checker runs over the whole
+  block before and after, so that the nets of any new marker between nets are
+  routed again (E7: 14 nets, route 772 s, 4,242 nets free, no new marker;
+  E6 had 24,548 free nets and one marker that sign-off found);
 * port registers (DR-9): no clk port register beyond 30 ps of the mean at SS
-  or FF, so the physical-target row has left `signoff/pending`;
+  or FF;
 * clock balance: a skew limit of 60 ps is derived in doc/spec.rst (Clock tree)
   and held by the physical-target script, which fails E2b's 85.4 ps (K2); the
   gated branches are built to the ungated registers' latency and repair keeps
   off the tree;
-* the ECO's incremental route: nets away from the reroute set are held as
-  special nets, so its route takes minutes (E3: 4 min 47 s on four threads;
-  E5: 12 min 26 s on twelve, with 4,379 neighbouring nets left free), and the
-  step is on by default;
 * the control-logic mutant that survives (a line-buffer read request) changes
   nothing at the ports, shown by hand-mutated bench runs and a proof (M3);
-* size: the specification's size table now gives the per-unit counts of
+* size: the specification's size table gives the per-unit counts of
   `make synth-units` (U1) beside the plan, with the reasons for each unit over
   its plan;
-* records: the worst paths and the loop report of the signed-off E2b database
-  (`runs/signoff-e2b/`), and the double-spacing clock rule stated as applied by
-  `cts_post.tcl`;
+* records: the worst paths and the loop report of the signed-off database
+  (`runs/signoff-e7/`), and the excerpts of its sign-off run;
 * the floorplan picture above, drawn from the database;
 * hand-off: `make handoff` writes GDS, abstract LEF with M8 and M9 supply pins,
   Liberty at SS, TT and FF, netlists with and without supplies, SPEF and flat
-  SDC of each mode with a manifest, and a check reads them into OpenROAD (it
-  passes on E2b's views, 20 checks, and fails on a moved pin and on a raised
-  budget); doc/integration.rst covers their use.
+  SDC of each mode with a manifest, and a check reads them into OpenROAD and
+  fails on a moved pin and on a raised budget; the views are written without
+  the port drivers and loads, and the check derates them as sign-off does (V1).
 
 Open:
 
-* release 1.0 is not recorded: `make signoff` at 37da9af passed `--release`
-  together with `--record`, which sign-off refuses (SIGNOFF ERROR), and no
-  `--release` run of its own has been made on E5. `make handoff` on E5 built
-  every view and its check passed (20 checks, `HANDOFF_RUN=signoff-e5`), but the
-  integration notes still quote E2b;
-* the clean rebuild of one commit end to end: the passing database comes from
-  the clean rebuild of c189f9e with the ECO and the checks redone at 37da9af,
-  not from one fresh clone of 37da9af;
-* the Liberty view's port timing differs from flat sign-off by up to 37 ps of
-  setup at the inputs (on E2b's views), so quote margins from sign-off;
-* the margins are thin: clk skew close to its 60 ps at SS, setup and hold
-  under 10 ps;
-* the ECO's retry on DRT-1231 with held nets has not been exercised;
+* one fresh clone of a single commit run to SIGNOFF PASS: the fresh clone of
+  e786f0e failed sign-off on the ECO's routing marker (signoff-e6), and the
+  passing database has its ECO redone at 390e4e3 in the same clone. A fresh
+  clone of the current commit has not been run (about 3 h 30 min at twelve
+  threads);
+* the margins are thin: clk skew 58.7 ps against 60 ps at SS, setup +7.9 ps
+  and hold +8.9 ps;
+* the views carry no on-chip variation and one clock-to-output table per
+  output, so margins at the ports come from sign-off (V1);
+* the ECO's retry on DRT-1231 with held nets has not been exercised, and its
+  repair round after a new checker marker has been exercised only on the
+  checker's reports (X1), not by a route;
+* one control-logic mutant is decided differently from run to run (20 of 20 in
+  signoff-e5, 19 of 20 in signoff-e7, same RTL and bench);
 * size: 50,112 synthesised cells with `MAC_UNITS` 26, above the plan's 48,000
   at the bottom of the allowed range; nothing was padded or cut.
 
