@@ -24,7 +24,9 @@ signed off again for release 1.0. The database was built from the RTL of commit
 c0c4479 by ``make signoff`` in a fresh clone of commit e786f0e up to the final
 report (runs S6 to F4), with the ECO stage of commit 390e4e3.
 ``MANIFEST.json`` in the folder records the commit, the run and a checksum of
-every file.
+every file. ``make handoff`` then reads the LEF and Liberty views into
+OpenROAD with one instance in a wrapper and checks pins, arcs and port budgets
+(20 checks, all passed on this database in run H1).
 
 .. list-table::
    :header-rows: 1

@@ -356,6 +356,14 @@ Bench and checks
      - 390e4e3 (RTL c0c4479)
      - ``flow/scripts/eco_markers.py`` on the router checker's reports of 6_final and E6
      - fails as it should: 2 new markers between nets, one of them sign-off's Corner_Spacing marker of signoff-e6
+   * - release-1.0
+     - 6ab2911 (RTL c0c4479)
+     - ``signoff run signoff/tnr.toml --release`` in the working tree on the E7 database
+     - SIGNOFF PASS, 29 checks (lock and record among them), nothing pending; figures equal to signoff-e7
+   * - H1
+     - 6ab2911 (RTL c0c4479)
+     - ``make -o eco handoff HANDOFF_RUN=signoff-e7`` and ``make handoff-selftest`` in the clone, on E7
+     - every view built; view check 20 passed, 0 failed (SS setup worst +43.5 ps at ``hist_ready``, FF hold worst +25.1 ps); the selftest's moved pin and raised budget both fail as they should
    * - V1
      - fa842e0 (RTL c0c4479)
      - Liberty views of E5 against flat timing with signoff-e5's parasitics, every timed port, SS and FF, then ``scripts/check_handoff.tcl``
@@ -1143,4 +1151,29 @@ skew 24.7 ps, drop 2.16% on VSS, power 40.5 mW. Mutants: 26 of 30 and 19 of 20
 in control logic (signoff-e5 read 20 of 20 on the same RTL, so one control
 mutant is decided differently from run to run, both above the bar of 14).
 ``runs/signoff-e7/`` keeps the excerpts, the worst paths and the loop report.
+The worst-path script (``make worst-paths`` with signoff-e7's parasitics)
+agrees with sign-off on setup at SS (+7.9 ps) but reads hold at FF 1.3 ps
+lower (+7.6 ps against +8.9 ps), where on E2b the two agreed within 0.1 ps.
+The difference was not analysed, so quote hold from sign-off.
+
+release-1.0: the release run
+----------------------------
+
+Sign-off refuses ``--release`` together with ``--record``, so the release is a
+run of its own. It ran in the working tree at commit 6ab2911, whose
+``runs/signoff.csv`` holds signoff-e7's figures and whose locked files sit
+beside the lock, on the E7 database of the clone (``-D results=...``), with
+eight threads beside the hand-off run. It took 24 min 43 s::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal signoff-e7's (setup +7.9 ps at SS, hold +8.9 ps at FF, clock
+skew 71.0 ps, port skew 24.7 ps, drop 2.16%, 40.5 mW, mutants 26 of 30 and 19
+of 20). ``runs/release-1.0/excerpts.txt`` keeps every check line and the notes
+in which sign-off states what it estimated or left out. The checks that read
+N/A have nothing to judge here: no frozen netlist, no committed view to
+rebuild, no antenna rules in the kit, no hardened sub-block and no planted
+fault.
 

@@ -12,13 +12,13 @@ repository root to make it again from the database of the named run.
      - run
    * - ``tnr_layout.png``
      - ``make eco``, whose ``tnr-eco`` target draws ``7_eco.png`` in the reports folder with ``flow/scripts/layout_metal_png.py`` (copied here)
-     - E4
+     - E7
    * - ``tnr_floorplan.png``
      - ``openroad -exit -no_init -threads 1 -no_splash -python flow/scripts/floorplan_png.py build/tnr/results/asap7/tnr/base/7_eco.odb doc/images/tnr_floorplan.png 1200``
-     - E4
+     - E7
    * - ``tnr_floorplan_large.png``
      - ``openroad -exit -no_init -threads 1 -no_splash -python flow/scripts/floorplan_png.py build/tnr/results/asap7/tnr/base/7_eco.odb doc/images/tnr_floorplan_large.png 2400``
-     - E4
+     - E7
 
 The floorplan picture shows the nine SRAM outlines (LB0 to LB2 are
 ``u_line_buffer.bank[0..2].u_sram.u_ram``, H0 to H5 are

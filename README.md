@@ -10,7 +10,7 @@ one flat ASAP7 macro (`tnr_top`) with nine 256x64 SRAMs, built for 1.125 GHz
 
 ![Floorplan of the routed block](doc/images/tnr_floorplan.png)
 
-The picture shows the routed block of run E4 from its database (E7 differs from it only by the ECO's few cells): the nine SRAMs
+The picture shows the routed block of run E7 from its database: the nine SRAMs
 along the north edge (line buffer LB0 to LB2 at the west end, history band H0
 to H5 at the east end), the central region framed in blue, the cell density as
 a heat map, and the pins by edge and interface. It is drawn by
@@ -29,7 +29,9 @@ fresh clone of commit e786f0e (runs S6 to F4, the same figures as every
 earlier rebuild). That run's ECO (E6) left one routing marker, and sign-off
 failed on it (signoff-e6). The ECO was fixed in commit 390e4e3, and `make
 signoff` at that commit in the same clone redid the ECO, sign-off and the
-scripts (E7). Release 1.0 is described below.
+scripts (E7). **Release 1.0** is that database, signed off by
+`signoff run --release` with nothing pending (run release-1.0, SIGNOFF PASS,
+29 checks); see Release 1.0 below.
 
 ## Targets and results
 
