@@ -72,7 +72,14 @@ database) signed it off with nothing pending. Main figures: setup +7.9 ps at
 SS, hold +8.9 ps at FF, clk skew 58.7 ps at SS, no port register beyond 30 ps,
 static drop 2.16% of 3%, 40.5 mW, 50,112 synthesised cells, 58,461 placed
 cells, 56.6% utilization. `make handoff` builds the views from it
-(doc/integration.rst).
+(doc/integration.rst, run H1).
+
+The release was built as a new user would build it: a fresh clone with
+`build/` linked to an empty folder and only the installed tools. A search of
+the committed files finds no absolute path outside the checkout other than
+the installed tools (`/opt/orfs/flow` as the default `FLOW_HOME`, and the
+sign-off tool's SDC helper `/opt/signoff/sdc.tcl`), and the README's example
+of a build folder.
 
 Not checked, and why:
 
