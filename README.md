@@ -147,7 +147,9 @@ Open:
   repair round after a new checker marker has been exercised only on the
   checker's reports (X1), not by a route;
 * one control-logic mutant is decided differently from run to run (20 of 20 in
-  signoff-e5, 19 of 20 in signoff-e7, same RTL and bench);
+  signoff-e5, 19 of 20 in signoff-e7, same RTL and bench): sign-off called
+  mutant 109, the read-request survivor that changes nothing at the ports
+  (M3), equivalent in signoff-e5 and survived in every other run read;
 * size: 50,112 synthesised cells with `MAC_UNITS` 26, above the plan's 48,000
   at the bottom of the allowed range; nothing was padded or cut.
 
