@@ -120,7 +120,14 @@ export TNR_ECO_SETUP_TARGET_PS = 2
 # router then sees every other routed net as fixed, which took its route from
 # 45 minutes, stopped unfinished (run E2), to under five (run E3). The second
 # step (eco_vt.tcl) swaps threshold flavours and needs no routing.
-export TNR_ECO_REROUTE ?= 1
+# The first step is off by default. The router checks no corner spacing or
+# end-of-line rule against the held nets, so each route leaves new markers
+# where freed nets meet held ones, and routing the nets of those markers again
+# made new ones elsewhere (run E8 on the fresh clone's routed design: 3 new
+# markers after the first route, 5 after the first repair round, 62 minutes
+# and 47 minutes at four threads). The second step alone met the ECO's targets
+# on the same design (run E9). TNR_ECO_REROUTE = 1 turns the first step on.
+export TNR_ECO_REROUTE ?= 0
 
 # Global route
 # The summary feeds the gate in front of detailed routing: no overflow, and

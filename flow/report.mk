@@ -34,8 +34,9 @@ tnr-final-picture:
 	test -s $(REPORTS_DIR)/6_final.png
 
 # Routed ECO, then the final GDS from its DEF
-# With TNR_ECO_REROUTE = 1 the first step repairs with new cells and routes
-# again; the second step swaps threshold flavours only.
+# With TNR_ECO_REROUTE = 1 (off by default, see flow/config.mk) the first
+# step repairs with new cells and routes again; the second step swaps
+# threshold flavours only.
 # The router misses spacing against the nets that the first step holds, so
 # its checker runs over the whole block before and after, and the nets of
 # each new marker between nets are routed again, for at most three rounds.
