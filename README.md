@@ -21,45 +21,45 @@ synthesised cells with `MAC_UNITS` 26, 6,595 um2 of standard cells and
 6,320 um2 of macros, a 318.816 x 81.000 um core (53.0%, 3.94 to 1) and a
 323.136 x 85.320 um die. The outline is fixed from then on.
 
-**Status: SIGNOFF PASS** (run signoff-e7, `signoff run signoff/tnr.toml --record`
-on the E7 database, with `signoff/pending` empty), and every project script
-passed on the same database: loop slack, scan shift, four-state run and
-physical targets. The routed design comes from `make signoff NUM_CORES=12` in a
-fresh clone of commit e786f0e (runs S6 to F4, the same figures as every
-earlier rebuild). That run's ECO (E6) left one routing marker, and sign-off
-failed on it (signoff-e6). The ECO was fixed in commit 390e4e3, and `make
-signoff` at that commit in the same clone redid the ECO, sign-off and the
-scripts (E7). **Release 1.0** is that database, signed off by
-`signoff run --release` with nothing pending (run release-1.0, SIGNOFF PASS,
-29 checks); see Release 1.0 below.
+**Status: SIGNOFF PASS** from a clean rebuild: `make signoff NUM_CORES=12`, run
+as one command in a fresh clone of commit 8cc2264 with `build/` linked to an
+empty folder, built the design from RTL to GDS (runs S7 to F5), ran the ECO
+(E10), `signoff run signoff/tnr.toml --record` (run signoff-e10, SIGNOFF PASS,
+`signoff/pending` empty) and every project script on the same database (loop
+slack, scan shift, four-state run and physical targets; K4), in 2 h 50 min 45 s.
+**Release 1.0** is the earlier database E7, signed off by `signoff run
+--release` with nothing pending (run release-1.0, SIGNOFF PASS, 29 checks); see
+Release 1.0 below. E7 and E10 share the RTL and every stage up to the final
+report; E10's ECO only swaps threshold flavours, where E7's also resized four
+cells, so E10's setup margin at SS is +4.3 ps against E7's +7.9 ps.
 
 ## Targets and results
 
-The figures come from run signoff-e7 and the project scripts that the same
-`make signoff` ran on E7 (RTL of c0c4479, flow of 390e4e3).
+The figures come from run signoff-e10 and the project scripts that the same
+`make signoff` ran on E10 (RTL of c0c4479, flow of 8cc2264).
 [runs/README.rst](runs/README.rst) records every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps, slack at least 0 | +7.9 ps at SS, +167.4 ps at TT, +225.5 ps at FF (func) | signoff-e7 |
-| hold in func, shift and capture, 8 ps uncertainty | slack at least 0 | +8.9 ps worst (FF); shift +22.2 ps at SS and +8.9 ps at FF | signoff-e7 |
-| port registers | within 5% of the period (44.45 ps) of the mean arrival; the architecture asks 30 ps | sign-off port skew 24.7 ps; project script: 0 of 235 clk port registers beyond 30 ps, worst +23.8 ps at SS and +24.7 ps at FF | signoff-e7, physical targets on E7 |
-| clock skew (derived in doc/spec.rst, Clock tree) | at most 60 ps at SS and FF | clk 58.7 ps at SS and 45.6 ps at FF, pclk 47.5 ps and 35.7 ps | physical targets on E7 |
-| clock insertion and slew | sign-off bars | clk 389.5 ps mean at SS (361.3 to 420.0) and 232.1 ps at FF; pclk 442.3 ps and 259.5 ps; clock slew 43.7 ps | signoff-e7, physical targets on E7 |
-| APB clock | 10 ns | met | signoff-e7 |
-| throughput | at least 995 pixels per 1,000 clocks | 1000 | signoff-e7 (bench) |
-| size | about 48,000 cells, `MAC_UNITS` 26 to 32 | 50,112 synthesised cells with `MAC_UNITS` 26 (55,475 over the units, U1); the plan's estimate was low, see doc/spec.rst, Size | S6 to F4, U1 |
-| utilization | 53% at the start | 53.0% at floorplan, 56.6% routed | S6 to F4, signoff-e7 |
-| outline | 4:1, die at most 27,570 um2 | 318.816 x 81.000 um core, 323.136 x 85.320 um die (27,570 um2) | signoff-e7 (goals) |
-| SLVT share | at most 35% | 8.5% of 58,461 cells | physical targets on E7 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps, slack at least 0 | +4.3 ps at SS, +167.4 ps at TT, +225.5 ps at FF (func) | signoff-e10 |
+| hold in func, shift and capture, 8 ps uncertainty | slack at least 0 | +8.9 ps worst (FF); shift +22.2 ps at SS and +8.9 ps at FF | signoff-e10 |
+| port registers | within 5% of the period (44.45 ps) of the mean arrival; the architecture asks 30 ps | sign-off port skew 24.7 ps; project script: 0 of 235 clk port registers beyond 30 ps, worst +23.8 ps at SS and +24.7 ps at FF | signoff-e10, physical targets on E10 (K4) |
+| clock skew (derived in doc/spec.rst, Clock tree) | at most 60 ps at SS and FF | clk 58.7 ps at SS and 45.6 ps at FF, pclk 47.5 ps and 35.7 ps | physical targets on E10 (K4) |
+| clock insertion and slew | sign-off bars | clk 389.5 ps mean at SS (361.3 to 420.0) and 232.1 ps at FF; pclk 442.3 ps and 259.5 ps; clock slew 43.7 ps | signoff-e10, physical targets on E10 (K4) |
+| APB clock | 10 ns | met | signoff-e10 |
+| throughput | at least 995 pixels per 1,000 clocks | 1000 | signoff-e10 (bench) |
+| size | about 48,000 cells, `MAC_UNITS` 26 to 32 | 50,112 synthesised cells with `MAC_UNITS` 26 (55,475 over the units, U1); the plan's estimate was low, see doc/spec.rst, Size | S7 to F5, U1 |
+| utilization | 53% at the start | 53.0% at floorplan, 56.6% routed | S7 to F5, signoff-e10 |
+| outline | 4:1, die at most 27,570 um2 | 318.816 x 81.000 um core, 323.136 x 85.320 um die (27,570 um2) | signoff-e10 (goals) |
+| SLVT share | at most 35% | 8.5% of 58,461 cells | physical targets on E10 (K4) |
 | routing layers | signals M1 to M7, supplies M8 and M9 | signals M2 to M7; grid M1, M2, M5 to M9 | R3 |
-| routing and DRC | the LEF's rules, the deck's rules | 0 router markers, no judged DRC marker (E6 had one Corner_Spacing marker from the ECO's route) | signoff-e7, signoff-e6 |
-| scan | eight chains, balanced | eight chains of 1,089 to 1,090 flip-flops; the shift simulation passes on all eight | scan shift on E7 |
-| ghost loops | no exception, slack at least 0 at SS and FF | SS: integrator +40.0 ps, 13-step loop +28.4 ps, hold +68.7 ps; FF: +404.4, +402.6, hold +29.2 ps; no exception covers either loop | loop slack on E7 |
-| static IR drop | at most 3% per rail | 2.16% (VSS), 1.39% (VDD) | signoff-e7 |
-| power | (reported) | 40.5 mW | signoff-e7 |
-| bench coverage | 90% of lines and branches | 100% and 100% | signoff-e7 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20; the survivors change nothing at the ports (runs/README.rst) | signoff-e7, M3 |
+| routing and DRC | the LEF's rules, the deck's rules | 0 router markers, no judged DRC marker; the ECO adds no wire | signoff-e10 |
+| scan | eight chains, balanced | eight chains of 1,089 to 1,090 flip-flops; the shift simulation passes on all eight | scan shift on E10 (K4) |
+| ghost loops | no exception, slack at least 0 at SS and FF | SS: integrator +40.0 ps, 13-step loop +28.4 ps, hold +68.7 ps; FF: +404.4, +402.6, hold +29.2 ps; no exception covers either loop | loop slack on E10 (K4) |
+| static IR drop | at most 3% per rail | 2.16% (VSS), 1.39% (VDD) | signoff-e10 |
+| power | (reported) | 40.5 mW | signoff-e10 |
+| bench coverage | 90% of lines and branches | 100% and 100% | signoff-e10 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20; the survivors change nothing at the ports (runs/README.rst) | signoff-e10, M3 |
 
 ## Release 1.0
 
@@ -72,7 +72,10 @@ database) signed it off with nothing pending. Main figures: setup +7.9 ps at
 SS, hold +8.9 ps at FF, clk skew 58.7 ps at SS, no port register beyond 30 ps,
 static drop 2.16% of 3%, 40.5 mW, 50,112 synthesised cells, 58,461 placed
 cells, 56.6% utilization. `make handoff` builds the views from it
-(doc/integration.rst, run H1).
+(doc/integration.rst, run H1). The release run compared its figures with
+`runs/signoff.csv` as signoff-e7 had written it (commit 6ab2911); the file now
+holds signoff-e10's figures from the clean rebuild, whose setup at SS is
++4.3 ps, so a release run on E7 against today's file was not made.
 
 The release was built as a new user would build it: a fresh clone with
 `build/` linked to an empty folder and only the installed tools. A search of
@@ -99,19 +102,19 @@ Not checked, and why:
 
 Closed:
 
-* sign-off: SIGNOFF PASS on E7 (signoff-e7, and release-1.0 with
-  `--release`), `signoff/pending` empty, every project script passing on the
-  same database (K3);
-* the clean rebuild runs as one command: `make signoff NUM_CORES=12` in a fresh
-  clone of e786f0e with an empty build folder ran synthesis to GDS, the ECO, a
-  full `signoff run --record` and the project's scripts in 3 h 25 min (runs S6
-  to signoff-e6), and gave the same figures as the rebuild of c189f9e at every
-  stage up to the final report;
-* the ECO's route: nets away from the reroute set are held as special nets,
-  free areas are taken per guide, and the router's checker runs over the whole
-  block before and after, so that the nets of any new marker between nets are
-  routed again (E7: 14 nets, route 772 s, 4,242 nets free, no new marker;
-  E6 had 24,548 free nets and one marker that sign-off found);
+* the clean rebuild: one `make signoff NUM_CORES=12` in a fresh clone of
+  8cc2264 with an empty build folder ran synthesis to GDS, the ECO, a full
+  `signoff run --record` and the project's scripts in 2 h 50 min 45 s, and gave
+  SIGNOFF PASS (signoff-e10) with `signoff/pending` empty and every project
+  script passing on the same database (K4); every stage up to the final
+  report gave the same figures as the rebuilds of c189f9e and e786f0e;
+* release 1.0: SIGNOFF PASS with `--release` on E7 (release-1.0);
+* the ECO stage: its default step swaps threshold flavours on the routed
+  database with no new wire (E10, and E9 on the same design); its routed step
+  (new cells, nets away from the reroute set held as special nets, free areas
+  per guide, the router's checker before and after) routes in minutes when it
+  leaves the clock tree alone (E3: 17 nets in 287 s; E7: 14 nets in 772 s), and
+  is off by default (see Open);
 * port registers (DR-9): no clk port register beyond 30 ps of the mean at SS
   or FF;
 * clock balance: a skew limit of 60 ps is derived in doc/spec.rst (Clock tree)
@@ -123,8 +126,9 @@ Closed:
 * size: the specification's size table gives the per-unit counts of
   `make synth-units` (U1) beside the plan, with the reasons for each unit over
   its plan;
-* records: the worst paths and the loop report of the signed-off database
-  (`runs/signoff-e7/`), and the excerpts of its sign-off run;
+* records: the excerpts of the clean rebuild's sign-off run and scripts and
+  its worst paths (`runs/signoff-e10/`), and the worst paths, the loop report
+  and the sign-off excerpts of the release database (`runs/signoff-e7/`);
 * the floorplan picture above, drawn from the database;
 * hand-off: `make handoff` writes GDS, abstract LEF with M8 and M9 supply pins,
   Liberty at SS, TT and FF, netlists with and without supplies, SPEF and flat
@@ -134,18 +138,19 @@ Closed:
 
 Open:
 
-* one fresh clone of a single commit run to SIGNOFF PASS: the fresh clone of
-  e786f0e failed sign-off on the ECO's routing marker (signoff-e6), and the
-  passing database has its ECO redone at 390e4e3 in the same clone. A fresh
-  clone of the current commit has not been run (about 3 h 30 min at twelve
-  threads);
-* the margins are thin: clk skew 58.7 ps against 60 ps at SS, setup +7.9 ps
-  and hold +8.9 ps;
+* the ECO's routed step does not close on a clean rebuild: the router checks
+  no corner spacing or end-of-line rule against the nets that it holds, so
+  each route leaves new markers where freed nets meet held ones, and routing
+  their nets again made new ones elsewhere (E8: 3 new markers, then 5, at 62
+  and 47 minutes a route at four threads). It is off by default, so a repair
+  that needs new cells has no clean route yet;
+* release 1.0 is E7, not the rebuild's E10; `signoff run --release` has not
+  been run on E10;
+* the margins are thin: clk skew 58.7 ps against 60 ps at SS, setup +4.3 ps
+  at SS on E10 (+7.9 ps on E7) and hold +8.9 ps;
 * the views carry no on-chip variation and one clock-to-output table per
   output, so margins at the ports come from sign-off (V1);
-* the ECO's retry on DRT-1231 with held nets has not been exercised, and its
-  repair round after a new checker marker has been exercised only on the
-  checker's reports (X1), not by a route;
+* the ECO's retry on DRT-1231 with held nets has not been exercised;
 * one control-logic mutant is decided differently from run to run (20 of 20 in
   signoff-e5, 19 of 20 in signoff-e7, same RTL and bench): sign-off called
   mutant 109, the read-request survivor that changes nothing at the ports
