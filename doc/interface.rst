@@ -332,10 +332,10 @@ between two frames. Offsets are byte addresses. Reserved bits read as zero.
      - commit request
    * - 0x014
      - STATUS
-     - 1:0
+     - 2:0
      - 0
      - read only
-     - ``VECTOR_WAIT`` 0, ``HISTORY_WAIT`` 1
+     - ``VECTOR_WAIT`` 0, ``HISTORY_WAIT`` 1, ``GHOST_SATURATED`` 2
    * - 0x018
      - FRAME_COUNT
      - 7:0
@@ -378,6 +378,61 @@ reset. A quad waits for its history even in a frame with history disabled, so
 ``HISTORY_WAIT`` can be set then too. FRAME_COUNT returns to 0 at a core reset.
 It crosses into the ``pclk`` domain in Gray code, so a read may lag the core by a
 few clocks.
+
+Ghost saturation status
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``GHOST_SATURATED`` is set when an update of the ghost-state integrator is
+clamped at the top, that is when ``G[p] + s[p] - GHOST_LEAK`` exceeds 65535 for
+some pixel p of any frame (section Ghost state). While the integrator is held
+at 65535 the blend weight stays at its floor and the frame loses its temporal
+filtering, so tuning software can poll the bit. An update that lands exactly on
+65535, or one that is clamped at 0, does not set it. Like the wait bits, it
+stays set until a core reset, and an APB reset leaves it as it is. Release 1.0
+reads the bit as 0.
+
+The update for pixel p lands on the ``clk`` edge that writes pixel p + 2 into the
+output FIFO, so it always lands before pixel p + 2 is transferred on ``fused``.
+The update for one of the last two pixels of a frame lands within three ``clk``
+edges after the transfer of the frame's last pixel. Call that transfer (pixel
+p + 2, or the frame's last pixel) the event. A STATUS read returns the bit as 1
+if its access cycle starts at or after the fourth rising ``pclk`` edge that
+follows the third rising ``clk`` edge after the event. At the nominal clocks that
+is at most 43 ns after the event. No bound can be counted from the transfer of
+pixel p itself. The update waits for the pipeline to move two steps, and when p
+is the third or fourth pixel of its quad, a quad that cannot be issued (its
+vectors, history or raw rows have not arrived) holds it off for as long as that
+lasts. A stall on ``fused`` alone does not, because the output FIFO takes the
+next pixels.
+
+A core reset clears the bit on the ``clk`` edge at which the reset starts to act,
+the third rising ``clk`` edge after ``rst_n`` falls (call it C). The ``pclk`` side
+still holds the old value for a while. With e1 the first rising ``pclk`` edge
+after C and e2, e3, e4 the ones that follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read whose access cycle starts
+     - returns
+   * - at e2 or earlier
+     - the value before the reset
+   * - at e3
+     - either value
+   * - at e4 or later
+     - 0, until the next clamped update
+
+A read in the first ``pclk`` cycle after ``rst_n`` rises (its setup cycle starts
+at the first rising ``pclk`` edge after the rise) therefore returns 0 after a
+core reset with ``rst_n`` low for at least three ``clk`` periods plus two ``pclk``
+periods (22.7 ns at the nominal clocks). After a shorter reset it can still
+return the old value, and it does whenever no rising ``pclk`` edge falls between
+C and the rise of ``rst_n``. For example, with ``rst_n`` low for five ``clk``
+periods the first read returns 1 after a saturated frame unless a ``pclk`` edge
+falls in the last two of those periods.
+
+An APB reset alone does not change the bit. A read that waits out the APB reset,
+or starts in the first ``pclk`` cycle after it, returns the bit as it stands.
 
 APB transfers
 ~~~~~~~~~~~~~
@@ -429,6 +484,12 @@ Where requests meet
        issued, and quad row k is issued only once history row k+1 is complete
    * - line-buffer write and read of one macro
      - both take place, on different clocks of the four-clock slot; no data is lost
+   * - clamped ghost update and core reset on one ``clk`` edge
+     - the reset wins: the update is discarded and ``GHOST_SATURATED`` ends 0
+   * - clamped ghost update before the core reset acts
+     - the bit is set and then cleared at C (section Ghost saturation status)
+   * - STATUS read while a core reset clears ``GHOST_SATURATED``
+     - see the table in section Ghost saturation status
    * - core reset alone
      - see Resets
    * - APB reset alone

@@ -237,6 +237,7 @@ def filter_frame(raw, vectors, history, bank, loop=GHOST_LOOP):
     quad_count = len(blend_acc)
     fused = [0] * (4 * quad_count)
     ghost = [0] * (4 * quad_count + 1)
+    ghost_sums = [0] * (4 * quad_count)
     weights = [0] * quad_count
     ghost_terms = [0] * quad_count
     state = 0
@@ -255,7 +256,8 @@ def filter_frame(raw, vectors, history, bank, loop=GHOST_LOOP):
             value = min(PIXEL_MAX, max(0, f + rshr(weight * (h - f), 6)))
             fused[pixel + n] = value
             step = (abs(value - h) * bank.ghost_gain) >> 4
-            state = min(GHOST_MAX, max(0, state + step - bank.ghost_leak))
+            ghost_sums[pixel + n] = state + step - bank.ghost_leak
+            state = min(GHOST_MAX, max(0, ghost_sums[pixel + n]))
             ghost[pixel + n + 1] = state
 
     fused = np.array(fused, dtype=np.int64).reshape(quad_rows, QUAD_COLUMNS, 4)
@@ -267,24 +269,60 @@ def filter_frame(raw, vectors, history, bank, loop=GHOST_LOOP):
         "weight": np.array(weights).reshape(quad_rows, QUAD_COLUMNS),
         "ghost_term": np.array(ghost_terms).reshape(quad_rows, QUAD_COLUMNS),
         "ghost": np.array(ghost),
+        "ghost_sum": np.array(ghost_sums),
+        "top_clamp": first_top_clamp(ghost_sums),
     }
     return fused, internals
 
 
-def run_frames(frames, loop=GHOST_LOOP):
-    """Fused quads of each (raw, vectors, history, bank) in turn.
+def first_top_clamp(ghost_sums):
+    """Pixel of the first update above GHOST_MAX before the clamp, or None.
+
+    ghost_sums holds G[p] + s[p] - GHOST_LEAK for each pixel p. A sum of exactly
+    GHOST_MAX, or one clamped at 0, is no top clamp.
+    """
+    above = np.flatnonzero(np.asarray(ghost_sums) > GHOST_MAX)
+    return int(above[0]) if above.size else None
+
+
+def frame_sequence(frames, loop=GHOST_LOOP):
+    """Fused quads and internals of each (raw, vectors, history, bank) in turn.
 
     A history of None takes the previous frame's fused output, which is what
     the stripe DMA returns.
     """
-    outputs = []
+    results = []
     previous = None
     for raw, vectors, history, bank in frames:
         if history is None:
             history = previous
-        previous, _ = filter_frame(raw, vectors, history, bank, loop)
-        outputs.append(previous)
-    return outputs
+        previous, internals = filter_frame(raw, vectors, history, bank, loop)
+        results.append((previous, internals))
+    return results
+
+
+def run_frames(frames, loop=GHOST_LOOP):
+    """Fused quads of each frame, as frame_sequence takes them."""
+    return [fused for fused, _ in frame_sequence(frames, loop)]
+
+
+def saturation_status(first_clamps, saturated=False):
+    """GHOST_SATURATED after each frame, from each frame's first top clamp.
+
+    The bit is sticky, so it starts from saturated (False after a core reset)
+    and is set by the first frame with a top clamp.
+    """
+    bits = []
+    for clamp in first_clamps:
+        saturated = saturated or clamp is not None
+        bits.append(saturated)
+    return bits
+
+
+def run_status(frames, loop=GHOST_LOOP):
+    """(first top clamp, GHOST_SATURATED) after each frame, from a core reset."""
+    clamps = [internals["top_clamp"] for _, internals in frame_sequence(frames, loop)]
+    return list(zip(clamps, saturation_status(clamps)))
 
 
 # Self-test
@@ -366,6 +404,26 @@ def selftest():
     shorter, _ = filter_frame(current, flat_vectors, past, bank, loop=12)
     check("quad 4 has w = 9", internals["weight"].reshape(-1)[4] == 9)
     check("loop length changes the stream", not np.array_equal(shorter, fused))
+
+    print("ghost saturation")
+    # s[p] = 1000, so with leak 745 the state climbs by 255 and lands on 65535 at p = 256
+    bank = Bank(hist_enable=1, ghost_gain=16, ghost_leak=745)
+    fused, internals = filter_frame(current, flat_vectors, past, bank)
+    sums = internals["ghost_sum"]
+    check("zero network passes the frame through", np.all(fused == 1000))
+    check("update 256 lands on 65535", sums[256] == GHOST_MAX and internals["ghost"][257] == GHOST_MAX)
+    check("update 257 is the first top clamp", internals["top_clamp"] == 257 and sums[257] == 65790)
+    bank.ghost_leak = 1255
+    _, internals = filter_frame(current, flat_vectors, past, bank)
+    check("clamps at 0 are no top clamp", internals["ghost"].max() == 0
+          and internals["top_clamp"] is None)
+    check("65535 alone is no top clamp", first_top_clamp([0, GHOST_MAX, -7, GHOST_MAX]) is None)
+    check("65536 is a top clamp", first_top_clamp([GHOST_MAX, 65536, 70000]) == 1)
+    check("bit is sticky over frames", saturation_status([None, 4, None]) == [False, True, True])
+    check("bit set before stays set", saturation_status([None], saturated=True) == [True])
+    frames = [(current, flat_vectors, past, Bank(hist_enable=1, ghost_gain=16, ghost_leak=1255)),
+              (current, flat_vectors, past, Bank(hist_enable=1, ghost_gain=16, ghost_leak=745))]
+    check("sequence gives clamp and bit per frame", run_status(frames) == [(None, False), (257, True)])
 
     print("saturated vectors")
     dx, dy = decode_vectors([[encode_vector(7, -8), encode_vector(-1, 1), 0]])
