@@ -77,7 +77,7 @@ handoff:
 	test -s $(FINAL_ODB) -a -s $(SIGNOFF_OUT)/parasitics/SS.spef || \
 		{ echo "handoff: no signed-off database, run make signoff first"; exit 1; }
 	$(ORFS) -f flow/report.mk tnr-handoff RESULTS_DIR=$(abspath $(RESULTS)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-		HANDOFF_RUN=$(HANDOFF_RUN) TNR_HANDOFF_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics
+		HANDOFF_RUN=$(HANDOFF_RUN) TNR_HANDOFF_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics TNR_FINAL_STEM=$(FINAL_STEM)
 	$(MAKE) --no-print-directory check-handoff
 
 check-handoff:
@@ -107,21 +107,31 @@ handoff-selftest:
 
 # Sign-off and the project's own checks on the final layout. Every step
 # runs, and the target fails if any of them does.
-FINAL_ODB     = $(RESULTS)/7_eco.odb
+FINAL_STEM   ?= 7_eco
+FINAL_ODB     = $(RESULTS)/$(FINAL_STEM).odb
 # Sign-off refuses --release together with --record, so a release is a
 # signoff run of its own on the database that make signoff recorded.
 SIGNOFF_FLAGS ?= --record
-FINAL_NETLIST = $(RESULTS)/7_eco.v
-FINAL_SPEF    = $(RESULTS)/7_eco.spef
+FINAL_NETLIST = $(RESULTS)/$(FINAL_STEM).v
+FINAL_SPEF    = $(RESULTS)/$(FINAL_STEM).spef
 STITCH_LOG    = $(BUILD)/logs/asap7/tnr/base/3_3_place_gp.log
+# The base is signed off first, then the ghost-status ECO is built on the
+# base database and signed off with the same scripts.
 signoff: eco
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory eco-synth eco-layout && $(MAKE) --no-print-directory signoff-eco || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: every step passed on the base and the ECO"; else echo "signoff: a step failed"; fi; \
+	exit $$status
+
+signoff-base:
 	@status=0; \
 	signoff run signoff/tnr.toml -j $(NUM_CORES) -D results=$(RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory loop-slack || status=1; \
 	scripts/fourstate_sim.sh || status=1; \
 	$(MAKE) --no-print-directory scan-shift-sim || status=1; \
 	$(MAKE) --no-print-directory physical-targets || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: a step failed"; fi; \
+	if [ $$status -eq 0 ]; then echo "signoff-base: every step passed"; else echo "signoff-base: a step failed"; fi; \
 	exit $$status
 
 loop-slack:
@@ -235,3 +245,66 @@ synth-units:
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
+
+# Ghost-status ECO
+# The frozen RTL and bench stay as released. The ECO's patches apply to a
+# copy, which its design.json names, and the copy is synthesised with the
+# same flow settings for equivalence. Only files whose content changed are
+# copied, so that the flow does not redo synthesis for a bench change.
+ECO_NAME     = ghost_status
+ECO_DIR      = eco/$(ECO_NAME)
+ECO_SOURCE   = build/eco/$(ECO_NAME)/src
+ECO_BUILD    = build/eco/$(ECO_NAME)/tnr
+ECO_RESULTS  = $(ECO_BUILD)/results/asap7/tnr/base
+ECO_PATCHES  = $(ECO_DIR)/rtl.patch $(ECO_DIR)/bench.patch
+
+.PHONY: eco-source eco-synth signoff-base signoff-eco
+eco-source:
+	rm -rf $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new
+	cp -r rtl tb $(ECO_SOURCE).new/
+	for patch in $(ECO_PATCHES); do \
+		echo "eco-source: applying $$patch"; \
+		patch -d $(ECO_SOURCE).new -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	mkdir -p $(ECO_SOURCE)
+	cp design.json $(ECO_SOURCE).new/
+	rsync -rc --delete --itemize-changes $(ECO_SOURCE).new/ $(ECO_SOURCE)/
+	rm -rf $(ECO_SOURCE).new
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DIR)/design.json synth
+
+# The ECO starts from the base database that make eco wrote, unchanged.
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_JSON=$(abspath $(ECO_DIR)/design.json) \
+	WORK_HOME=$(abspath $(ECO_BUILD)) \
+	FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+ECO_BASE     ?= $(RESULTS)
+ECO_FINAL     = $(ECO_RESULTS)/8_ghost_status
+.PHONY: eco-layout
+eco-layout:
+	test -s $(ECO_BASE)/7_eco.odb || { echo "eco-layout: no base database in $(ECO_BASE)"; exit 1; }
+	$(ECO_ORFS) -f flow/report.mk tnr-eco-ghost-status TNR_ECO_BASE=$(abspath $(ECO_BASE))
+
+# Sign-off of the ECO and the project's scripts on its database
+ECO_SIGNOFF_OUT ?= build/signoff/tnr_ghost_status
+signoff-eco: eco-source
+	@status=0; \
+	signoff run signoff/tnr_ghost_status.toml -j $(NUM_CORES) -D base=$(ECO_BASE) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory loop-slack FINAL_ODB=$(ECO_FINAL).odb FINAL_SPEF=$(ECO_FINAL).spef || status=1; \
+	scripts/fourstate_sim.sh $(ECO_SOURCE) build/eco/$(ECO_NAME)/fourstate || status=1; \
+	scripts/scan_shift_sim $(ECO_FINAL).v $(ECO_BUILD)/logs/asap7/tnr/base/8_ghost_status.log build/eco/$(ECO_NAME)/scan_shift || status=1; \
+	$(MAKE) --no-print-directory physical-targets FINAL_ODB=$(ECO_FINAL).odb FINAL_SPEF=$(ECO_FINAL).spef || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff-eco: every step passed"; else echo "signoff-eco: a step failed"; fi; \
+	exit $$status
+
+# Hand-off views of the ECO database, with its sign-off's parasitics
+ECO_HANDOFF_RUN ?= the ECO sign-off run
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DIR)/design.json \
+		FINAL_STEM=8_ghost_status SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF_RUN="$(ECO_HANDOFF_RUN)"

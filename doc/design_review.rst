@@ -110,7 +110,7 @@ Second review
      - Settings committed before the first frame would wait for a frame end, so the first frame would run at the default height.
      - serious
      - A pending commit is also taken whenever the scheduler is between frames with the pipeline empty, after a core reset among others.
-     - ``first_commit`` (first frame at FRAME_HEIGHT 2)
+     - ``first_commit`` (first frame at FRAME_HEIGHT 2); in the ECO's bench the same check opens ``saturation``
    * - SR-4
      - The plan left open whether a frame with history disabled consumes history, so stale rows could be used later or the DMA could hang.
      - moderate
@@ -121,3 +121,49 @@ Second review
      - serious
      - The APB reset clears the request first and the shadow bank two ``pclk`` cycles later, with ``apb_ready`` low until then.
      - ``apb_reset``
+
+Ghost-status ECO
+----------------
+
+The request for STATUS bit 2 (``GHOST_SATURATED``) was read against the
+requirements, the interface text and the RTL before the change was made. Each
+fix below is carried by the interface text or the ECO section of the
+specification. The bench runs are those of the ECO's patched bench
+(``eco/ghost_status/design.json``), and the layout rows are checked on the ECO
+database by sign-off with ``signoff/tnr_ghost_status.toml`` and by the project's
+scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - The nearest leaf of a domain can be a gated branch (a shadow word's gate in ``pclk``, a pipeline phase gate in ``clk``), so the synchroniser would clock only on register writes, or the flag would miss a clamp on pixel 1 that pixel 2 undoes.
+     - serious
+     - The flag sits on a leaf of the integrator's own gated clock, which ticks on every update, and the synchroniser on the ``pclk`` leaf of the other STATUS synchronisers.
+     - sign-off's equivalence with the patched synthesis and its crossings check; ``saturation``
+   * - ECO-2
+     - An update lands some clocks after its pixel leaves on ``fused``, and a stall after pixel 3 of a quad holds it off, so a lag counted from the pixel's transfer fails under stalls.
+     - serious
+     - The lag is counted from the transfer of pixel p + 2, or of the frame's last pixel for the last two pixels of a frame.
+     - ``saturation`` (a sink stall right after the clamped pixel, and a clamp among the last two pixels of a frame)
+   * - ECO-3
+     - With ``rst_n`` low for 5 clocks, the ``pclk`` synchroniser still holds 1 when the reset ends, so the first read can return 1 or 0 depending on the reset's length.
+     - moderate
+     - The interface gives the read's outcome by ``pclk`` edge after the reset acts, and the shortest reset (three ``clk`` plus two ``pclk`` periods) after which the first read returns 0.
+     - ``saturation`` (long core reset) and ``reset_frame_end`` (short core reset)
+   * - ECO-4
+     - The records of a clean rebuild can land only after the rebuilt commit, so a release that records itself is never the commit it names.
+     - moderate
+     - The release is the rebuilt commit, and the commit after it holds only its records.
+     - README, section Release 1.1
+   * - ECO-5
+     - Three new flip-flops on one chain would leave lengths 3 apart.
+     - moderate
+     - The synchroniser pair joins a ``pclk`` chain, one register of that chain moves to another chain, and the flag joins a third, so the lengths stay within two.
+     - the floorplan check's chain balance and the scan shift simulation on the ECO database

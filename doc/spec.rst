@@ -518,3 +518,96 @@ the fused stream with the model's expected streams in ``tests/cases/``. Its runs
 are listed in the README. Project scripts cover the scan shift through every
 chain, a short four-state Icarus simulation, the loop slacks, utilization, the Vt
 mix, skew and insertion delay.
+
+ECO: ghost saturation status
+----------------------------
+
+Release 1.1 adds STATUS bit 2, ``GHOST_SATURATED`` (interface, section Ghost
+saturation status), as a functional ECO on the routed release database. The
+frozen RTL and bench stay as released, so that ``make`` still rebuilds the base.
+``eco/ghost_status/rtl.patch`` and ``eco/ghost_status/bench.patch`` are applied
+to a copy in ``build/eco/ghost_status/src`` (``make eco-source``), the copy is
+synthesised with the base's flow settings (``make eco-synth``), and
+``flow/scripts/eco_ghost_status.tcl`` edits the routed base database
+(``make eco-layout``). ``signoff/tnr_ghost_status.toml`` signs the result off
+with the base's limits, against the patched synthesis for equivalence and with
+the base database frozen.
+
+The RTL change is small. ``tnr_ghost_state`` gets a flag on the integrator's
+own gated clock, which is set on an update whose sum has bit 16 set and bit 17
+clear (above 65535 and not negative) and cleared by the core reset. The flag
+leaves through ``tnr_pipeline`` and ``tnr_top`` as ``ghost_saturated`` and
+enters ``tnr_apb_regs`` as a third ``tnr_sync``, whose output joins the STATUS
+read like bits 0 and 1.
+
+Cells and nets of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base netlist already holds every term that the new logic reads. Every
+``ghost[i]`` next state is ``OA21(A1 = sum bit 16, A2 = sum bit i, B = no clamp
+to 0 and no reset)``, the STATUS word decode and the read load are shared with
+read data bits 0 and 1, and a buffered copy of the inverted core reset runs
+near the integrator. The change therefore needs these cells and no others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - function
+   * - ``u_pipeline.u_ghost_state.saturated``
+     - SDFHx1
+     - the flag, on the leaf of the integrator's gated clock nearest the mean
+       ``clk`` arrival
+   * - ``eco_ghost_saturated_inverter``
+     - INVx2
+     - true output of the flag (``ghost_saturated``), which drives about
+       125 um to the synchroniser
+   * - ``eco_ghost_saturated_next``
+     - AO22x1
+     - ``flag & ~reset | sum bit 16 & no clamp to 0``
+   * - ``u_registers.status_bit[2].u_status_sync.stage1``, ``.data_out``
+     - SDFHx1, two
+     - the synchroniser, on the ``pclk`` leaf of the other STATUS synchronisers
+   * - ``eco_status_stage1_inverter``, ``eco_status_synced_inverter``
+     - INVx1, two
+     - true outputs of the two stages
+   * - ``eco_read_status_bit2``
+     - AO31x2
+     - read data bit 2 gains ``load & STATUS & synced bit 2``
+
+That is 8 added cells, with none removed or moved. The change creates 8 nets
+(the flag's D, QN and true output, the two stages' QN and true outputs and the
+new read data input) and changes 15: the flag's and the synchroniser's clock
+leaves, sum bit 16, the no-clamp term, the inverted reset, the STATUS decode,
+the read load and the old read data input, and seven scan nets (the three
+scan inputs that the new flip-flops and the moved register take over, the two
+scan enables of the new flip-flops, the moved register's output and the scan
+input that its old successor takes). So 23 nets are routed.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains must stay within two registers of each other, and a chain may pass
+from ``pclk`` to ``clk`` only through a lockup latch, never back. The
+synchroniser pair must stay together (the first stage drives only the second,
+at D and at SI), so it goes between two ``pclk`` registers of chain 0 or 1,
+wherever the link lies nearest the other STATUS synchronisers. That chain would
+then hold 1,092 registers against 1,089 in chains 4 to 7, so one register of
+its own moves to another chain at the nearest link of its domain (a ``pclk``
+register of chain 0 to chain 1's ``pclk`` registers, or a ``clk`` register of
+chain 1 to a 1,089-register chain). Only a register whose output feeds the next
+scan input directly moves, so no hold buffer is left without a load. The flag
+joins a 1,089-register chain between two ``clk`` registers. The lengths then
+differ by two at most, and the ECO's log gives them in the stitch step's format
+for the scan shift simulation. Three flip-flops in one chain would leave lengths
+three apart.
+
+Bounds
+~~~~~~
+
+The ECO's own targets in ``signoff/tnr_ghost_status.toml`` follow from the list
+above: at most 8 cells added, none removed and none moved, and at most 23 nets
+routed. Repair cells, if timing needed any, would have to be added to this
+section first. Timing, the loops, skew, port registers, scan shift and the
+physical targets are held to the same limits as the base.

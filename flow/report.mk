@@ -94,6 +94,7 @@ tnr-views:
 	test -s $(RESULTS_DIR)/$(DESIGN_NAME).lef
 
 # Hand-off views of the signed-off database
+# TNR_FINAL_STEM names it: 7_eco for the base, 8_ghost_status for the ECO.
 # Sign-off's parasitics are copied first and every later session reads the
 # copies. Each Liberty view is written in a session of its own, because with
 # several corners loaded the fast view would take the slow clock-to-output.
@@ -101,6 +102,7 @@ tnr-views:
 HANDOFF_DIR  ?= $(WORK_HOME)/handoff
 HANDOFF_LOGS ?= $(WORK_HOME)/handoff_logs
 HANDOFF_RUN  ?= signoff-e2b
+export TNR_FINAL_STEM ?= 7_eco
 HANDOFF_LIBS  = TYP_LIB_FILES="$(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)"
 .PHONY: tnr-handoff
 tnr-handoff:
@@ -128,9 +130,40 @@ tnr-handoff:
 		grep '^handoff:' $(HANDOFF_LOGS)/sdc_$$mode.log; \
 		test -s $(HANDOFF_DIR)/$(DESIGN_NAME)_$$mode.sdc || exit 1; \
 	done
-	cp $(RESULTS_DIR)/7_eco.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	cp $(RESULTS_DIR)/$(TNR_FINAL_STEM).gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	klayout -zz -r $(TNR_SCRIPTS)/handoff_gds.py -rd gds=$(HANDOFF_DIR)/$(DESIGN_NAME).gds \
 		-rd out=$(HANDOFF_LOGS)/gds_cells.txt
 	cat $(HANDOFF_LOGS)/gds_cells.txt
 	python3 $(TNR_SCRIPTS)/handoff_files.py --dir $(HANDOFF_DIR) --design $(DESIGN_NAME) --run $(HANDOFF_RUN) \
-		--database $(RESULTS_DIR)/7_eco.odb --gds-cells $(HANDOFF_LOGS)/gds_cells.txt
+		--database $(RESULTS_DIR)/$(TNR_FINAL_STEM).odb --gds-cells $(HANDOFF_LOGS)/gds_cells.txt
+
+# Ghost-status ECO on the routed base database, then its GDS from the DEF
+# TNR_ECO_BASE names the base's results folder.
+.PHONY: tnr-eco-ghost-status
+tnr-eco-ghost-status: $(OBJECTS_DIR)/klayout.lyt
+	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	rm -f $(RESULTS_DIR)/8_ghost_status.*
+	for suffix in odb sdc spef; do \
+		cp $(TNR_ECO_BASE)/7_eco.$$suffix $(RESULTS_DIR)/7_eco_base.$$suffix || exit 1; \
+	done
+	# Check the base once for each database content
+	cd $(RESULTS_DIR) && md5sum 7_eco_base.odb > $(REPORTS_DIR)/8_ghost_status_check_0.base.new
+	if cmp -s $(REPORTS_DIR)/8_ghost_status_check_0.base.new $(REPORTS_DIR)/8_ghost_status_check_0.base \
+		&& test -s $(REPORTS_DIR)/8_ghost_status_check_0.rpt; then \
+		echo "eco: router check of the base is up to date"; \
+	else \
+		TNR_ECO_CHECK_ODB=$(RESULTS_DIR)/7_eco_base.odb TNR_ECO_CHECK_REPORT=$(REPORTS_DIR)/8_ghost_status_check_0.rpt \
+			$(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/8_ghost_status_check_0.log $(TNR_SCRIPTS)/eco_check.tcl || exit 1; \
+		mv $(REPORTS_DIR)/8_ghost_status_check_0.base.new $(REPORTS_DIR)/8_ghost_status_check_0.base; \
+	fi
+	$(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/8_ghost_status.log $(TNR_SCRIPTS)/eco_ghost_status.tcl
+	test -s $(RESULTS_DIR)/8_ghost_status.def
+	$(SCRIPTS_DIR)/klayout.sh -zz -rd design_name=$(DESIGN_NAME) \
+		-rd in_def=$(RESULTS_DIR)/8_ghost_status.def \
+		-rd in_files="$(GDSOAS_FILES) $(WRAPPED_GDSOAS)" \
+		-rd seal_file="$(SEAL_GDSOAS)" \
+		-rd out_file=$(RESULTS_DIR)/8_ghost_status.gds \
+		-rd tech_file=$(OBJECTS_DIR)/klayout.lyt \
+		-rd layer_map=$(GDS_LAYER_MAP) \
+		-r $(UTILS_DIR)/def2stream.py > $(LOG_DIR)/8_ghost_status_gds.log 2>&1 || { tail -20 $(LOG_DIR)/8_ghost_status_gds.log; exit 1; }
+	test -s $(RESULTS_DIR)/8_ghost_status.gds

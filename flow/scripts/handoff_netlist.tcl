@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set output_dir $::env(HANDOFF_DIR)
 set design $::env(DESIGN_NAME)
-read_db $::env(RESULTS_DIR)/7_eco.odb
+read_db $::env(RESULTS_DIR)/$::env(TNR_FINAL_STEM).odb
 
 # Write the logic netlist without taps, fillers and decaps, as the flow does
 write_verilog -remove_cells [find_physical_only_masters] $output_dir/$design.v

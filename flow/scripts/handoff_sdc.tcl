@@ -11,7 +11,7 @@ set design $::env(DESIGN_NAME)
 # parasitics, and the pin chosen is the one nearest the mean at all three.
 set corner_labels {slow SS typ TT fast FF}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/7_eco.odb
+read_db $::env(RESULTS_DIR)/$::env(TNR_FINAL_STEM).odb
 foreach scene $::env(CORNERS) {
   read_spef -corner $scene $output_dir/${design}_[dict get $corner_labels $scene].spef
 }

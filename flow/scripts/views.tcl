@@ -20,7 +20,7 @@ set label $view_corner
 if {[info exists ::env(TNR_VIEWS_LABEL)]} {
   set label $::env(TNR_VIEWS_LABEL)
 }
-set spef $::env(RESULTS_DIR)/7_eco.spef
+set spef $::env(RESULTS_DIR)/$::env(TNR_FINAL_STEM).spef
 if {[info exists ::env(TNR_VIEWS_SPEF)]} {
   set spef $::env(TNR_VIEWS_SPEF)
 }
@@ -29,7 +29,7 @@ puts "views: corner $view_corner, parasitics $spef"
 
 # Load the final layout in the functional mode
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/7_eco.odb
+read_db $::env(RESULTS_DIR)/$::env(TNR_FINAL_STEM).odb
 read_spef $spef
 set ::clock_tree_built 1
 
