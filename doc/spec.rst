@@ -583,7 +583,22 @@ leaves, sum bit 16, the no-clamp term, the inverted reset, the STATUS decode,
 the read load and the old read data input, and seven scan nets (the three
 scan inputs that the new flip-flops and the moved register take over, the two
 scan enables of the new flip-flops, the moved register's output and the scan
-input that its old successor takes). So 23 nets are routed.
+input that its old successor takes). The moved register keeps its own scan
+enable, so the enable of the link that it joins does not change.
+
+The new cells stand in sites that fillers held, under wires routed before them.
+The flip-flops draw their D, SE and SI pins on M2 across most of their
+1.35 um width, and M2 is the lowest routing layer, so an M2 wire of the base
+that crosses a new flip-flop would short to a pin. Every routed net with a
+shape on a layer of a new cell's pin or obstruction shapes, within 32 nm of one
+(the kit's longest M1, V1 or M2 rule), is routed again as well. A 0.27 um row
+grown by 32 nm at each side spans at most 10 M2 tracks at the 36 nm pitch.
+The bound allows two nets on each of those tracks over each of the three
+flip-flops, 3 x 10 x 2 = 60 nets; the inverters and the AO cells draw only on
+M1, which carries no routing. So at most 23 + 60 = 83 nets are routed. The
+bound is a target, not a proof: a denser crossing is possible in principle,
+and it would fail the goal rather than pass unseen. The ECO's log gives the
+count (``routed nets cross the new cells``).
 
 Scan chains
 ~~~~~~~~~~~
@@ -607,7 +622,7 @@ Bounds
 ~~~~~~
 
 The ECO's own targets in ``signoff/tnr_ghost_status.toml`` follow from the list
-above: at most 8 cells added, none removed and none moved, and at most 23 nets
+above: at most 8 cells added, none removed and none moved, and at most 83 nets
 routed. Repair cells, if timing needed any, would have to be added to this
 section first. Timing, the loops, skew, port registers, scan shift and the
 physical targets are held to the same limits as the base.

@@ -141,7 +141,7 @@ tnr-handoff:
 # TNR_ECO_BASE names the base's results folder.
 .PHONY: tnr-eco-ghost-status
 tnr-eco-ghost-status: $(OBJECTS_DIR)/klayout.lyt
-	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	rm -f $(RESULTS_DIR)/8_ghost_status.*
 	for suffix in odb sdc spef; do \
 		cp $(TNR_ECO_BASE)/7_eco.$$suffix $(RESULTS_DIR)/7_eco_base.$$suffix || exit 1; \

@@ -51,4 +51,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 83

@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 7_eco_base.odb 7_eco_base.sdc
 source $::env(TNR_SCRIPTS)/stage_summary.tcl
 source $::env(TNR_SCRIPTS)/scan_common.tcl
-source $::env(TNR_SCRIPTS)/eco_hold.tcl
+source $::env(TNR_SCRIPTS)/eco_route.tcl
 source $::env(TNR_SCRIPTS)/clock_report.tcl
 set_propagated_clock [all_clocks]
 
@@ -351,7 +351,9 @@ proc nearest_link {chains candidates x y link_domain} {
 }
 
 # Put inst into a chain ahead of register index, taking over that register's
-# scan input. Returns the nets that change.
+# scan input. Returns the nets that change: the scan input taken over, the
+# last register's output and the scan enable where a new flip-flop joins it.
+# A moved register keeps its own scan enable, so that net stays as it is.
 proc insert_ahead {chains_name chain index first last} {
   upvar $chains_name chains
   set registers [dict get $chains $chain]
@@ -360,16 +362,20 @@ proc insert_ahead {chains_name chain index first last} {
   set se_net [[$next_register findITerm SE] getNet]
   [$next_register findITerm SI] disconnect
   [$first findITerm SI] connect $previous_net
+  set changed [list $previous_net [[$last findITerm QN] getNet]]
   foreach inst [lsort -unique [list $first $last]] {
     if {[[$inst findITerm SE] getNet] eq "NULL"} {
       [$inst findITerm SE] connect $se_net
+      if {[lsearch -exact $changed $se_net] < 0} {
+        lappend changed $se_net
+      }
     }
   }
   [$next_register findITerm SI] connect [[$last findITerm QN] getNet]
   set members [expr {$first eq $last ? [list $first] : [list $first $last]}]
   dict set chains $chain [linsert $registers $index {*}$members]
   set ::link_cache {}
-  return [list $previous_net $se_net [[$last findITerm QN] getNet]]
+  return $changed
 }
 
 # Join the synchroniser pair
@@ -483,6 +489,18 @@ foreach inst $new_cells {
 foreach net $changed {
   dict set nets $net 1
 }
+
+# Route again the nets whose wires cross the new cells
+# The new cells stand where fillers stood, under wires routed before them, and
+# the flip-flops carry pins on M2 across most of their width. A wire on a layer
+# of a new cell's pin or obstruction, within the kit's longest rule of it,
+# would short or break a rule, so its net is routed again (run GS3 left seven
+# such shorts, which sign-off's LVS found).
+set blocked [eco_route_blocked_nets $block $new_cells]
+foreach net $blocked {
+  dict set nets $net 1
+}
+puts "eco_ghost: [llength $blocked] routed nets cross the new cells"
 puts "eco_ghost: [dict size $nets] nets to route"
 foreach net [dict keys $nets] {
   if {[$net getWire] ne "NULL"} {
@@ -544,7 +562,7 @@ proc route_held {block nets} {
       if {[$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $nets $net] >= 0} {
         continue
       }
-      dict set held $net [eco_hold_net $net]
+      dict set held $net [eco_route_hold $net]
     }
     foreach access_point [$block getAccessPoints] {
       odb::dbAccessPoint_destroy $access_point
@@ -552,7 +570,7 @@ proc route_held {block nets} {
     puts "eco_ghost: round $round routes [llength $route] nets, [dict size $held] held"
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/8_ghost_status_route_$round.rpt -verbose 1} message]
     dict for {net saved} $held {
-      eco_release_net $net {*}$saved
+      eco_route_release $net {*}$saved
     }
     if {$failed} {
       error $message
