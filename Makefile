@@ -286,7 +286,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ECO_BASE     ?= $(RESULTS)
 ECO_FINAL     = $(ECO_RESULTS)/8_ghost_status
 .PHONY: eco-layout
-eco-layout:
+eco-layout: eco-source
 	test -s $(ECO_BASE)/7_eco.odb || { echo "eco-layout: no base database in $(ECO_BASE)"; exit 1; }
 	$(ECO_ORFS) -f flow/report.mk tnr-eco-ghost-status TNR_ECO_BASE=$(abspath $(ECO_BASE))
 

@@ -156,7 +156,7 @@ tnr-eco-ghost-status: $(OBJECTS_DIR)/klayout.lyt
 			$(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/8_ghost_status_check_0.log $(TNR_SCRIPTS)/eco_check.tcl || exit 1; \
 		mv $(REPORTS_DIR)/8_ghost_status_check_0.base.new $(REPORTS_DIR)/8_ghost_status_check_0.base; \
 	fi
-	$(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/8_ghost_status.log $(TNR_SCRIPTS)/eco_ghost_status.tcl
+	TNR_ECO_BASE=$(TNR_ECO_BASE) $(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/8_ghost_status.log $(TNR_SCRIPTS)/eco_ghost_status.tcl
 	test -s $(RESULTS_DIR)/8_ghost_status.def
 	$(SCRIPTS_DIR)/klayout.sh -zz -rd design_name=$(DESIGN_NAME) \
 		-rd in_def=$(RESULTS_DIR)/8_ghost_status.def \

@@ -537,6 +537,57 @@ proc read_markers {file_name} {
   return $markers
 }
 
+# Check the routed block with sign-off's routing check
+# The router's own check and sign-off's routing check read some rules
+# differently: run GS4 passed the first and left one corner-spacing marker on
+# M2 at the second, between a rerouted net and a held one. So once the
+# router's check finds nothing new, the block is written as it stands and
+# sign-off's routing check judges it, from the project's root and into a
+# folder of its own. The base passes that check, so every marker is new.
+# This process holds about 24 GB after the route and the router's check, so
+# the check runs with at most four jobs (run GS6 at twelve ran out of memory
+# beside another sign-off run).
+# Returns the markers as read_markers does, each with the two nets as its
+# sources.
+proc signoff_routing_markers {block round} {
+  set root [file normalize [file join $::env(TNR_SCRIPTS) .. ..]]
+  set stem 8_ghost_status_routing_$round
+  set out [file normalize $::env(REPORTS_DIR)/$stem]
+  file delete -force $out
+  orfs_write_db $::env(RESULTS_DIR)/$stem.odb
+  set jobs [expr {min($::env(NUM_CORES), 4)}]
+  set command [list signoff run signoff/tnr_ghost_status.toml --only routing -j $jobs \
+    -D results=$::env(RESULTS_DIR) -D final=$stem -D base=$::env(TNR_ECO_BASE) --out $out]
+  puts "eco_ghost: $command"
+  set failed [catch {exec sh -c "cd [list $root] && [join $command] 2>&1"} text]
+  file delete $::env(RESULTS_DIR)/$stem.odb
+  puts $text
+  if {[regexp -line {^PASS\s+routing\s} $text]} {
+    return {}
+  }
+  if {![regexp -line {^FAIL\s+routing\s} $text]} {
+    error "eco_ghost: sign-off's routing check gave no verdict (see $out)"
+  }
+  set file_name $out/routing/violations.txt
+  if {![file exists $file_name]} {
+    error "eco_ghost: sign-off's routing check failed without $file_name"
+  }
+  set stream [open $file_name]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  set markers {}
+  foreach line $lines {
+    if {![regexp {^(.+)/(\S+): (\S+) and (\S+) at ([-0-9.]+) ([-0-9.]+) um$} $line -> rule layer first second x y]} {
+      error "eco_ghost: unparsed line in $file_name: $line"
+    }
+    lappend markers [list "signoff: $line" $layer $x $y $x $y "net:$first net:$second"]
+  }
+  if {![llength $markers]} {
+    error "eco_ghost: sign-off's routing check failed with no marker in $file_name"
+  }
+  return $markers
+}
+
 # Route against held wires, then close what the check finds
 # Every other routed net is held as a special net, so no wire of the base
 # moves. The router does not check corner spacing or end-of-line rules
@@ -567,8 +618,16 @@ proc route_held {block nets} {
     foreach access_point [$block getAccessPoints] {
       odb::dbAccessPoint_destroy $access_point
     }
-    puts "eco_ghost: round $round routes [llength $route] nets, [dict size $held] held"
+    puts "eco_ghost: round $round routes [llength $route] nets, [dict size $held] held, [llength $obstructions] obstructions"
+    set placed {}
+    foreach obstruction $obstructions {
+      lassign $obstruction tech_layer box_x1 box_y1 box_x2 box_y2
+      lappend placed [odb::dbObstruction_create $block $tech_layer $box_x1 $box_y1 $box_x2 $box_y2]
+    }
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/8_ghost_status_route_$round.rpt -verbose 1} message]
+    foreach obstruction $placed {
+      odb::dbObstruction_destroy $obstruction
+    }
     dict for {net saved} $held {
       eco_route_release $net {*}$saved
     }
@@ -586,25 +645,40 @@ proc route_held {block nets} {
     puts "eco_ghost: round $round, [llength $new] new router-check markers"
     eco_lap "check round $round"
     if {![llength $new]} {
+      set new [signoff_routing_markers $block $round]
+      puts "eco_ghost: round $round, [llength $new] sign-off routing markers"
+      eco_lap "sign-off routing check round $round"
+    }
+    if {![llength $new]} {
       break
     }
     if {$round == 4} {
-      error "eco_ghost: new router-check markers remain after four rounds"
+      error "eco_ghost: new markers remain after four rounds"
     }
 
-    # Obstruct each marker for the nets of this change
+    # Obstruct each marker for the nets of this change, in the next round's
+    # route only, so that no check sees the obstructions
+    # A router marker gives a box, grown by 50 nm. Sign-off gives a point
+    # (in run GS4 the centre of the 26 by 18 nm gap between the two corners),
+    # grown by 20 nm, which reaches both corners of such a gap and leaves the
+    # next track free.
     set dbu [$block getDbUnitsPerMicron]
     set route {}
     foreach marker $new {
       lassign $marker text layer x1 y1 x2 y2 sources
       puts "eco_ghost:   $text"
       set tech_layer [[ord::get_db_tech] findLayer $layer]
-      set margin [expr {round(0.05 * $dbu)}]
-      lappend obstructions [odb::dbObstruction_create $block $tech_layer \
+      if {$tech_layer eq "NULL"} {
+        error "eco_ghost: marker on unknown layer $layer"
+      }
+      set margin [expr {round(([string match "signoff:*" $text] ? 0.02 : 0.05) * $dbu)}]
+      lappend obstructions [list $tech_layer \
         [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
         [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
       foreach net $nets {
-        if {[string first "net:[$net getName] " "$sources "] >= 0 && [lsearch -exact $route $net] < 0} {
+        set name [$net getName]
+        if {([string first "net:$name " "$sources "] >= 0 || [string first "net:[string map {\\ {}} $name] " "$sources "] >= 0)
+            && [lsearch -exact $route $net] < 0} {
           lappend route $net
         }
       }
@@ -612,9 +686,6 @@ proc route_held {block nets} {
     if {![llength $route]} {
       error "eco_ghost: the new markers name no net of this change"
     }
-  }
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
   }
 }
 
