@@ -452,6 +452,57 @@ on it is therefore an estimate:
 A real memory must replace the model before tape-out, and the block must then
 be built and signed off again.
 
+Release 1.1: ghost saturation status
+------------------------------------
+
+Release 1.1 adds STATUS bit 2, ``GHOST_SATURATED`` (interface, section Ghost
+saturation status), as an ECO on the routed base database (specification,
+section ECO: ghost saturation status). It has not been released yet: the rest
+of this page still describes release 1.0 (database E7). For the chip:
+
+* The pins, their order and positions, the outline, the supplies and the grid
+  do not change, and no base cell moves. The ECO adds 8 cells in free sites
+  and routes 34 nets (runs GS5 and GS6).
+* Software sees a new read-only bit. Bits 0 and 1 of STATUS keep their meaning,
+  and a release 1.0 block reads bit 2 as 0.
+* The scan chains change length, and with it the polarity at ``scan_out``
+  (run GS5, scan shift passed on all eight):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - chain
+       - flip-flops
+       - clock domains, in shift order
+       - at ``scan_out``
+     * - 0
+       - 1,091
+       - ``pclk``
+       - inverted
+     * - 1
+       - 1,091
+       - 62 ``pclk``, lockup latch ``scan_lockup_1``, 1,029 ``clk``
+       - inverted
+     * - 2, 3
+       - 1,090
+       - ``clk``
+       - same polarity
+     * - 4 to 6
+       - 1,089
+       - ``clk``
+       - inverted
+     * - 7
+       - 1,090
+       - ``clk``
+       - same polarity
+
+* Timing moves little (signoff-gs5 against signoff-e11): setup at SS stays
+  +4.3 ps, hold at FF falls from +8.9 to +8.0 ps, clk skew at SS rises from
+  58.7 to 58.9 ps, and no port register moves beyond 30 ps of the mean.
+* Every view (GDS, LEF, Liberty, netlists, SPEF, SDC) is to be rebuilt from the
+  ECO database by ``make eco-handoff``. That has not been run on a signed-off
+  ECO database yet, so no view of release 1.1 is delivered.
+
 Known limits
 ------------
 

@@ -600,6 +600,21 @@ bound is a target, not a proof: a denser crossing is possible in principle,
 and it would fail the goal rather than pass unseen. The ECO's log gives the
 count (``routed nets cross the new cells``).
 
+Route
+~~~~~
+
+Every routed net of the base outside that list is held as a special net while
+the router runs, with its wires copied at their drawn size, so no wire of the
+base can move and no boundary between freed and held wires arises. The router
+checks neither corner spacing nor end-of-line rules against special shapes, so
+each round ends with two checks of the whole block with every net routed
+again: the router's own check, compared with the base's markers, and then
+sign-off's routing check (``signoff run signoff/tnr_ghost_status.toml --only
+routing``), which the base passes. Each new marker that names a net of the
+change becomes a routing obstruction in the next round, in which only the
+nets that it names are routed again, for at most four rounds. A marker that
+names no net of the change stops the stage.
+
 Scan chains
 ~~~~~~~~~~~
 

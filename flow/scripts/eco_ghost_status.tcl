@@ -658,10 +658,12 @@ proc route_held {block nets} {
 
     # Obstruct each marker for the nets of this change, in the next round's
     # route only, so that no check sees the obstructions
-    # A router marker gives a box, grown by 50 nm. Sign-off gives a point
-    # (in run GS4 the centre of the 26 by 18 nm gap between the two corners),
-    # grown by 20 nm, which reaches both corners of such a gap and leaves the
-    # next track free.
+    # A router marker gives a box, grown by 50 nm on its layer. Sign-off
+    # gives a point (in run GS4 the centre of the 26 by 18 nm gap between the
+    # two corners), grown by 32 nm on its layer and on the cut layers below
+    # and above it. An obstruction on the metal alone did not move the pin
+    # access via that made GS6's marker, and the router kept its wire; with
+    # the cut layers obstructed too the via moved two tracks away.
     set dbu [$block getDbUnitsPerMicron]
     set route {}
     foreach marker $new {
@@ -671,10 +673,21 @@ proc route_held {block nets} {
       if {$tech_layer eq "NULL"} {
         error "eco_ghost: marker on unknown layer $layer"
       }
-      set margin [expr {round(([string match "signoff:*" $text] ? 0.02 : 0.05) * $dbu)}]
-      lappend obstructions [list $tech_layer \
-        [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
-        [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+      set layers [list $tech_layer]
+      set margin [expr {round(0.05 * $dbu)}]
+      if {[string match "signoff:*" $text]} {
+        set margin [expr {round(0.032 * $dbu)}]
+        foreach cut [list [$tech_layer getLowerLayer] [$tech_layer getUpperLayer]] {
+          if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
+            lappend layers $cut
+          }
+        }
+      }
+      foreach obstructed $layers {
+        lappend obstructions [list $obstructed \
+          [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+          [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+      }
       foreach net $nets {
         set name [$net getName]
         if {([string first "net:$name " "$sources "] >= 0 || [string first "net:[string map {\\ {}} $name] " "$sources "] >= 0)

@@ -21,22 +21,30 @@ synthesised cells with `MAC_UNITS` 26, 6,595 um2 of standard cells and
 6,320 um2 of macros, a 318.816 x 81.000 um core (53.0%, 3.94 to 1) and a
 323.136 x 85.320 um die. The outline is fixed from then on.
 
-**Status: SIGNOFF PASS** from a clean rebuild: `make signoff NUM_CORES=12`, run
-as one command in a fresh clone of commit 8cc2264 with `build/` linked to an
-empty folder, built the design from RTL to GDS (runs S7 to F5), ran the ECO
-(E10), `signoff run signoff/tnr.toml --record` (run signoff-e10, SIGNOFF PASS,
-`signoff/pending` empty) and every project script on the same database (loop
-slack, scan shift, four-state run and physical targets; K4), in 2 h 50 min 45 s.
+**Status of the base: SIGNOFF PASS** from a clean rebuild: `make signoff
+NUM_CORES=12`, run as one command in a fresh clone of commit 73bc616 with
+`build/` linked to an empty folder, built the base from RTL to GDS and its ECO
+threshold step (E11), and `signoff run signoff/tnr.toml --record` gave SIGNOFF
+PASS (signoff-e11) with every recorded figure equal to those of the rebuild of
+8cc2264 (E10, signoff-e10), and every project script passing on the same
+database (loop slack, scan shift, four-state run and physical targets).
 **Release 1.0** is the earlier database E7, signed off by `signoff run
 --release` with nothing pending (run release-1.0, SIGNOFF PASS, 29 checks); see
-Release 1.0 below. E7 and E10 share the RTL and every stage up to the final
-report; E10's ECO only swaps threshold flavours, where E7's also resized four
-cells, so E10's setup margin at SS is +4.3 ps against E7's +7.9 ps.
+Release 1.0 below.
+
+**Release 1.1 is not released.** It adds STATUS bit 2, `GHOST_SATURATED`, as a
+functional ECO on the routed base (see Release 1.1 below). The same clean
+rebuild of 73bc616 ran the ECO (GS5) and its sign-off: 27 checks passed and
+routing failed on one corner-spacing marker (signoff-gs5). The ECO stage now
+closes such markers with sign-off's routing check; see Release 1.1 for the
+state of that fix and what is left.
 
 ## Targets and results
 
 The figures come from run signoff-e10 and the project scripts that the same
-`make signoff` ran on E10 (RTL of c0c4479, flow of 8cc2264).
+`make signoff` ran on E10 (RTL of c0c4479, flow of 8cc2264); the clean rebuild
+of 73bc616 gave the same figures (E11, signoff-e11). The ECO's figures are in
+Release 1.1 below.
 [runs/README.rst](runs/README.rst) records every run.
 
 | target | specification | measured | run |
@@ -72,7 +80,15 @@ database) signed it off with nothing pending. Main figures: setup +7.9 ps at
 SS, hold +8.9 ps at FF, clk skew 58.7 ps at SS, no port register beyond 30 ps,
 static drop 2.16% of 3%, 40.5 mW, 50,112 synthesised cells, 58,461 placed
 cells, 56.6% utilization. `make handoff` builds the views from it
-(doc/integration.rst, run H1). The release run compared its figures with
+(doc/integration.rst, run H1).
+
+E7 is not what the current default flow builds. Its ECO took the routed step
+(new cells and a route with nets held as special nets) at commit 390e4e3, and
+that step has been off by default since 8cc2264, because on a clean rebuild at
+four threads it did not converge (E8). The current default flow (`make
+signoff` at 8cc2264 and later) builds E10 in E7's place: the same RTL and the
+same stages up to the final report, then an ECO that only swaps threshold
+flavours, with setup +4.3 ps at SS against E7's +7.9 ps. The release run compared its figures with
 `runs/signoff.csv` as signoff-e7 had written it (commit 6ab2911); the file now
 holds signoff-e10's figures from the clean rebuild, whose setup at SS is
 +4.3 ps, so a release run on E7 against today's file was not made.
@@ -98,63 +114,131 @@ Not checked, and why:
   checked;
 * the chip-level merge, DRC and LVS, and timing with the views at the top.
 
+## Release 1.1
+
+Release 1.1 adds STATUS bit 2, `GHOST_SATURATED` (doc/interface.rst, Ghost
+saturation status): it is set when an update of the ghost-state integrator is
+clamped at 65535 and stays set until a core reset. The change was made as a
+functional ECO on the routed base database, as doc/spec.rst (ECO: ghost
+saturation status) lays down:
+
+* `rtl/` and `tb/` stay as released, so `make` still builds the base. The RTL
+  and bench changes are `eco/ghost_status/rtl.patch` and `bench.patch`, which
+  `make eco-source` applies to a copy in `build/eco/ghost_status/src`; the copy
+  is synthesised with the base's settings (`make eco-synth`).
+* `flow/scripts/eco_ghost_status.tcl` (`make eco-layout`) adds 8 cells to the
+  routed base database in free sites with every base cell locked: the flag on a
+  leaf of the integrator's gated clock, a two-stage synchroniser on the `pclk`
+  leaf of the other STATUS synchronisers, inverters and the read term. It joins
+  the three scan flip-flops to the chains within two registers of each other,
+  and routes only the new and changed nets and the base nets whose wires cross
+  the new cells, with every other routed net held as it is.
+* `signoff/tnr_ghost_status.toml` signs the result off with the same locked
+  limits, equivalence against the patched synthesis, the base database frozen
+  (ports, pin order, outline, placement, clock tree; the three new sinks
+  excepted) and the ECO's own goals. `make signoff` signs off the base and then
+  the ECO, and runs the project's scripts on both databases.
+
+Figures beside release 1.0 and the base. GS5 is the ECO of the clean rebuild of
+73bc616, with the stage that preceded the routing fix; its sign-off
+(signoff-gs5) failed routing only.
+
+| figure | release 1.0 (E7, signoff-e7) | base (E11, signoff-e11) | ECO (GS5, signoff-gs5) |
+|---|---|---|---|
+| verdict | SIGNOFF PASS, released | SIGNOFF PASS | FAIL: routing, 1 corner-spacing marker on M2; 27 checks passed |
+| setup at SS | +7.9 ps | +4.3 ps | +4.3 ps |
+| hold (worst, FF) | +8.9 ps | +8.9 ps | +8.0 ps |
+| clk skew at SS (physical targets) | 58.7 ps | 58.7 ps | 58.9 ps |
+| port registers beyond 30 ps | 0 | 0 | 0 (worst +23.8 ps SS, +24.7 ps FF) |
+| integrator loop at SS, 13-step loop, loop hold | +40.0, +28.4, +68.7 ps | +40.0, +28.4, +68.7 ps | +41.3, +28.4, +68.7 ps |
+| loops at FF | +404.4, +402.6, hold +29.2 ps | the same | +405.9, +403.7, hold +29.2 ps |
+| placed cells | 58,461 | 58,461 | 58,469: 8 added, 0 removed, 0 moved |
+| nets routed by the ECO | - | - | 34 (goal at most 83) |
+| scan chains | 1,089 to 1,090 | 1,089 to 1,090 | 1,089 to 1,091, shift passes on all eight |
+| static drop, power | 2.16%, 40.5 mW | 2.16%, 40.5 mW | 2.16%, 40.5 mW |
+| mutants | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
+
+Not checked, and why:
+
+* the release build: one `make signoff NUM_CORES=12` from a fresh clone of the
+  commit with the routing fix has not been run (it takes about 3 h 45 min, run
+  of 73bc616), so there is no release commit, no `signoff run --release` on the
+  ECO's configuration and no hand-off from the ECO database yet;
+* the base's ECO stage keeps its threshold step only: the ghost-status stage's
+  route (new cells, every other net held, the router's check and sign-off's
+  routing check closing each round) has not been tried as the base's repair
+  step, and the issue's condition for turning it on (a signed-off base result as
+  good or better) has no run behind it;
+* gate-level simulation of the patched netlist with the bench runs inside
+  sign-off (gatesim passed in signoff-gs5, 24 of 24); no other gate-level run
+  was made.
+
+
 ## What is closed and what is open
+
+The figures below come from the clean rebuild of 73bc616 (E11, signoff-e11,
+GS5, signoff-gs5) and the runs GS4 to GS7 and CI1, CI2 named with them
+(runs/README.rst).
 
 Closed:
 
-* the clean rebuild: one `make signoff NUM_CORES=12` in a fresh clone of
-  8cc2264 with an empty build folder ran synthesis to GDS, the ECO, a full
-  `signoff run --record` and the project's scripts in 2 h 50 min 45 s, and gave
-  SIGNOFF PASS (signoff-e10) with `signoff/pending` empty and every project
-  script passing on the same database (K4); every stage up to the final
-  report gave the same figures as the rebuilds of c189f9e and e786f0e;
+* the clean rebuild of the base: one `make signoff NUM_CORES=12` in a fresh
+  clone of 73bc616 with an empty build folder gave SIGNOFF PASS (signoff-e11)
+  with `signoff/pending` empty, every recorded figure equal to signoff-e10's,
+  and every project script passing on E11; the same command then built and
+  signed off the ECO (GS5), in 3 h 42 min 26 s in all;
 * release 1.0: SIGNOFF PASS with `--release` on E7 (release-1.0);
-* the ECO stage: its default step swaps threshold flavours on the routed
-  database with no new wire (E10, and E9 on the same design); its routed step
-  (new cells, nets away from the reroute set held as special nets, free areas
-  per guide, the router's checker before and after) routes in minutes when it
-  leaves the clock tree alone (E3: 17 nets in 287 s; E7: 14 nets in 772 s), and
-  is off by default (see Open);
-* port registers (DR-9): no clk port register beyond 30 ps of the mean at SS
-  or FF;
-* clock balance: a skew limit of 60 ps is derived in doc/spec.rst (Clock tree)
-  and held by the physical-target script, which fails E2b's 85.4 ps (K2); the
-  gated branches are built to the ungated registers' latency and repair keeps
-  off the tree;
-* the control-logic mutant that survives (a line-buffer read request) changes
-  nothing at the ports, shown by hand-mutated bench runs and a proof (M3);
-* size: the specification's size table gives the per-unit counts of
-  `make synth-units` (U1) beside the plan, with the reasons for each unit over
-  its plan;
-* records: the excerpts of the clean rebuild's sign-off run and scripts and
-  its worst paths (`runs/signoff-e10/`), and the worst paths, the loop report
-  and the sign-off excerpts of the release database (`runs/signoff-e7/`);
-* the floorplan picture above, drawn from the database;
-* hand-off: `make handoff` writes GDS, abstract LEF with M8 and M9 supply pins,
-  Liberty at SS, TT and FF, netlists with and without supplies, SPEF and flat
-  SDC of each mode with a manifest, and a check reads them into OpenROAD and
-  fails on a moved pin and on a raised budget; the views are written without
-  the port drivers and loads, and the check derates them as sign-off does (V1).
+* the function side of release 1.1: STATUS bit 2 in the patched RTL, the
+  interface text (lag, resets, the clamped update that meets a core reset),
+  the model's bit and the bench's saturation checks inside the existing twelve
+  runs; bench, coverage (100% of lines and branches), mutants (26 of 30, 19
+  of 20), gate-level runs, equivalence with the patched synthesis, crossings
+  and frozen all pass on GS5 (signoff-gs5), and CI runs the ECO's bench,
+  coverage and mutants (CI1, CI2);
+* the ECO's placement and netlist: 8 cells added in free sites, none removed
+  or moved, the three flip-flops on the clocks that the patched synthesis
+  gives them, chains of 1,089 to 1,091 with the shift simulation passing on
+  all eight, setup +4.3 ps at SS, hold +8.0 ps at FF, clk skew 58.9 ps at SS,
+  no port register beyond 30 ps, both loops met at SS and FF with no exception
+  (integrator +41.3 ps against +40.0 ps before, 13-step loop +28.4 ps both)
+  (GS5, signoff-gs5);
+* the ECO's route keeps every base wire that it need not touch: every other
+  net is held, the base nets that cross a new cell are routed again (GS3's
+  seven LVS shorts; LVS passes on GS4 and GS5), the route takes about five
+  minutes, and a fresh clone gives the same DEF and netlist at twelve threads
+  (GS4 and GS5);
+* port registers (DR-9), clock balance (60 ps limit, K2), the control-logic
+  survivor (M3), size by unit (U1), the floorplan picture and the release 1.0
+  hand-off (H1, V1) as before.
 
 Open:
 
-* the ECO's routed step does not close on a clean rebuild: the router checks
-  no corner spacing or end-of-line rule against the nets that it holds, so
-  each route leaves new markers where freed nets meet held ones, and routing
-  their nets again made new ones elsewhere (E8: 3 new markers, then 5, at 62
-  and 47 minutes a route at four threads). It is off by default, so a repair
-  that needs new cells has no clean route yet;
-* release 1.0 is E7, not the rebuild's E10; `signoff run --release` has not
-  been run on E10;
-* the margins are thin: clk skew 58.7 ps against 60 ps at SS, setup +4.3 ps
-  at SS on E10 (+7.9 ps on E7) and hold +8.9 ps;
+* release 1.1: GS5's sign-off failed routing on one corner-spacing marker on
+  M2 between the rerouted core reset and a held base wire, which the router's
+  own check does not report. The stage now closes each round with sign-off's
+  routing check and obstructs the marker on its metal and cut layers for the
+  next round (X2 shows the fix on the one net; GS7 is the stage run with it).
+  No release build of that commit has been made: the release needs one `make
+  signoff NUM_CORES=12` from a fresh clone of it (about 3 h 45 min), then
+  `signoff run --release` on the ECO configuration, `make eco-handoff` and the
+  records in the commit that follows;
+* with the sign-off check in the loop, the ECO stage takes about 50 minutes
+  at twelve threads when one round of repair is needed, most of it in two
+  sign-off routing checks at four jobs;
+* the base's ECO stage keeps its threshold step; the ghost-status method has
+  not been tried as the base's repair step;
+* the margins are thin: clk skew 58.7 ps (ECO 58.9 ps) against 60 ps at SS,
+  setup +4.3 ps at SS and hold +8.9 ps (ECO +8.0 ps);
 * the views carry no on-chip variation and one clock-to-output table per
   output, so margins at the ports come from sign-off (V1);
-* the ECO's retry on DRT-1231 with held nets has not been exercised;
+* the DRT-1231 retry of the base's ECO stage has not been exercised;
 * one control-logic mutant is decided differently from run to run (20 of 20 in
-  signoff-e5, 19 of 20 in signoff-e7, same RTL and bench): sign-off called
-  mutant 109, the read-request survivor that changes nothing at the ports
-  (M3), equivalent in signoff-e5 and survived in every other run read;
+  signoff-e5 and in CI1's base run, 19 of 20 in signoff-e7, signoff-e11 and
+  signoff-gs5, same RTL and bench): mutant 109, the read-request survivor that
+  changes nothing at the ports (M3);
+* CI took 25 min 48 s at three threads beside other runs (CI2) and 18 min
+  13 s beside one rebuild (CI1), against an aim of 20 minutes; its longest
+  step is the flow to global placement (777 s in CI1);
 * size: 50,112 synthesised cells with `MAC_UNITS` 26, above the plan's 48,000
   at the bottom of the allowed range; nothing was padded or cut.
 
@@ -181,7 +265,10 @@ ASAP7 kit is used.
 | `signoff run signoff/tnr.toml --only lock,design,bench` | the bench's twelve runs against the model's streams |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and stitching |
-| `make signoff` | the whole flow to GDS, the ECO, a full sign-off run and the project's scripts (loop slack, four-state run, scan shift simulation, physical targets) |
+| `make signoff` | the whole flow to GDS, the base's ECO, a full sign-off run and the project's scripts (loop slack, four-state run, scan shift simulation, physical targets), then the same for the ghost-status ECO |
+| `make eco-source eco-synth eco-layout` | the patched copy of the RTL and bench, its synthesis, and the ghost-status ECO on the base database (`ECO_BASE` names the base's results folder) |
+| `make signoff-eco` | sign-off of the ghost-status ECO (`signoff/tnr_ghost_status.toml`) and the project's scripts on its database |
+| `make eco-handoff` | the hand-off views of the ECO database and the view check |
 | `make handoff` | the hand-off views of the signed-off database in `build/tnr/handoff/`, then the check that reads them (`make handoff-selftest` shows it failing) |
 | `make worst-paths` | the worst setup and hold paths of each mode from the final netlist and sign-off's parasitics |
 | `make synth-units` | a synthesis that keeps the hierarchy, with the cells of each unit |
