@@ -613,7 +613,11 @@ sign-off's routing check (``signoff run signoff/tnr_ghost_status.toml --only
 routing``), which the base passes. Each new marker that names a net of the
 change becomes a routing obstruction in the next round, in which only the
 nets that it names are routed again, for at most four rounds. A marker that
-names no net of the change stops the stage.
+names no net of the change stops the stage. As built, the obstructions do not
+take effect in the rounds after the first, since the router does not take up
+obstructions created after its first call in a session (runs GS6, GS7 and
+X2), so the stage cannot yet close a sign-off marker; the
+rounds after the first have to run in sessions of their own.
 
 Scan chains
 ~~~~~~~~~~~

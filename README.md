@@ -35,9 +35,9 @@ Release 1.0 below.
 **Release 1.1 is not released.** It adds STATUS bit 2, `GHOST_SATURATED`, as a
 functional ECO on the routed base (see Release 1.1 below). The same clean
 rebuild of 73bc616 ran the ECO (GS5) and its sign-off: 27 checks passed and
-routing failed on one corner-spacing marker (signoff-gs5). The ECO stage now
-closes such markers with sign-off's routing check; see Release 1.1 for the
-state of that fix and what is left.
+routing failed on one corner-spacing marker (signoff-gs5). The stage's repair
+of such a marker works in a session of its own (X2) but not yet inside the
+stage (GS6, GS7); see What is closed and what is open.
 
 ## Targets and results
 
@@ -160,15 +160,18 @@ Figures beside release 1.0 and the base. GS5 is the ECO of the clean rebuild of
 
 Not checked, and why:
 
-* the release build: one `make signoff NUM_CORES=12` from a fresh clone of the
-  commit with the routing fix has not been run (it takes about 3 h 45 min, run
-  of 73bc616), so there is no release commit, no `signoff run --release` on the
-  ECO's configuration and no hand-off from the ECO database yet;
+* the ECO's routing: signoff-gs5 failed on one corner-spacing marker, and the
+  stage's repair of it is not finished (GS6, GS7, X2), so no ECO database has
+  passed sign-off;
+* the release build: no `make signoff NUM_CORES=12` from a fresh clone of a
+  commit whose ECO passes (it takes about 3 h 45 min, run of 73bc616), so there
+  is no release commit, no `signoff run --release` on the ECO's configuration
+  and no hand-off from the ECO database yet;
 * the base's ECO stage keeps its threshold step only: the ghost-status stage's
   route (new cells, every other net held, the router's check and sign-off's
   routing check closing each round) has not been tried as the base's repair
-  step, and the issue's condition for turning it on (a signed-off base result as
-  good or better) has no run behind it;
+  step; it would be turned on only for a signed-off base result as good as or
+  better than E11's, and no run has made one;
 * gate-level simulation of the patched netlist with the bench runs inside
   sign-off (gatesim passed in signoff-gs5, 24 of 24); no other gate-level run
   was made.
@@ -213,18 +216,23 @@ Closed:
 
 Open:
 
-* release 1.1: GS5's sign-off failed routing on one corner-spacing marker on
-  M2 between the rerouted core reset and a held base wire, which the router's
-  own check does not report. The stage now closes each round with sign-off's
-  routing check and obstructs the marker on its metal and cut layers for the
-  next round (X2 shows the fix on the one net; GS7 is the stage run with it).
-  No release build of that commit has been made: the release needs one `make
-  signoff NUM_CORES=12` from a fresh clone of it (about 3 h 45 min), then
-  `signoff run --release` on the ECO configuration, `make eco-handoff` and the
-  records in the commit that follows;
-* with the sign-off check in the loop, the ECO stage takes about 50 minutes
-  at twelve threads when one round of repair is needed, most of it in two
-  sign-off routing checks at four jobs;
+* release 1.1 is not signed off. GS5's sign-off failed routing on one
+  corner-spacing marker on M2 between the rerouted core reset (`net6978`) and
+  a held base wire, which the router's own check does not report. The stage
+  now closes each round with sign-off's routing check and obstructs the marker
+  on its metal and cut layers for the next round, but within one session the
+  router does not take up obstructions added after its first call: GS6 and
+  GS7 kept the marker, while X2, the same obstruction in a new session on
+  GS4's database, moved the via and passed routing. The repair rounds must
+  run in sessions of their own; until then `make eco-layout` runs four rounds
+  (about 1 h 20 min at twelve threads) and stops with an error, so `make
+  signoff` signs off the base and fails on the ECO;
+* the release build: once the ECO passes, one `make signoff NUM_CORES=12`
+  from a fresh clone (about 3 h 45 min at 73bc616), `signoff run --release` on
+  the ECO configuration, `make eco-handoff` and the view check, and the records
+  in the commit that follows; none of that has been run for 1.1;
+* each sign-off routing check inside the stage takes about 9.5 minutes at
+  four jobs, which the 24 GB that the route session holds allows;
 * the base's ECO stage keeps its threshold step; the ghost-status method has
   not been tried as the base's repair step;
 * the margins are thin: clk skew 58.7 ps (ECO 58.9 ps) against 60 ps at SS,
