@@ -223,7 +223,9 @@ Open:
   on its metal and cut layers for the next round, but within one session the
   router does not take up obstructions added after its first call: GS6 and
   GS7 kept the marker, while X2, the same obstruction in a new session on
-  GS4's database, moved the via and passed routing. The repair rounds must
+  GS4's database, moved the via, and that hand-made database passed every
+  layout, deck and timing check and the frozen check (signoff-x2; its netlist
+  is GS5's, whose function and logic checks passed). The repair rounds must
   run in sessions of their own; until then `make eco-layout` runs four rounds
   (about 1 h 20 min at twelve threads) and stops with an error, so `make
   signoff` signs off the base and fails on the ECO;
