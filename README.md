@@ -180,7 +180,7 @@ Not checked, and why:
 ## What is closed and what is open
 
 The figures below come from the clean rebuild of 73bc616 (E11, signoff-e11,
-GS5, signoff-gs5) and the runs GS4 to GS7 and CI1, CI2 named with them
+GS5, signoff-gs5) and the runs GS4 to GS7, X2, signoff-x2 and CI1 to CI3 named with them
 (runs/README.rst).
 
 Closed:
@@ -246,8 +246,9 @@ Open:
   signoff-e5 and in CI1's base run, 19 of 20 in signoff-e7, signoff-e11 and
   signoff-gs5, same RTL and bench): mutant 109, the read-request survivor that
   changes nothing at the ports (M3);
-* CI took 25 min 48 s at three threads beside other runs (CI2) and 18 min
-  13 s beside one rebuild (CI1), against an aim of 20 minutes; its longest
+* CI took 25 min 48 s and 25 min 33 s at three threads beside other runs
+  (CI2, CI3) and 18 min 13 s beside one rebuild (CI1), against an aim of 20
+  minutes; its longest
   step is the flow to global placement (777 s in CI1);
 * size: 50,112 synthesised cells with `MAC_UNITS` 26, above the plan's 48,000
   at the bottom of the allowed range; nothing was padded or cut.
