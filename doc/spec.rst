@@ -607,17 +607,24 @@ Every routed net of the base outside that list is held as a special net while
 the router runs, with its wires copied at their drawn size, so no wire of the
 base can move and no boundary between freed and held wires arises. The router
 checks neither corner spacing nor end-of-line rules against special shapes, so
-each round ends with two checks of the whole block with every net routed
-again: the router's own check, compared with the base's markers, and then
-sign-off's routing check (``signoff run signoff/tnr_ghost_status.toml --only
-routing``), which the base passes. Each new marker that names a net of the
-change becomes a routing obstruction in the next round, in which only the
-nets that it names are routed again, for at most four rounds. A marker that
-names no net of the change stops the stage. As built, the obstructions do not
-take effect in the rounds after the first, since the router does not take up
-obstructions created after its first call in a session (runs GS6, GS7 and
-X2), so the stage cannot yet close a sign-off marker; the
-rounds after the first have to run in sessions of their own.
+each round's database is then checked whole, with every net as routed: first
+by the router's own check, compared with the base's markers, and, when that
+finds nothing new, by sign-off's routing check (``signoff run
+signoff/tnr_ghost_status.toml --only routing``), which the base passes. A
+round whose database passes both is filled, written and extracted. Otherwise
+the next round runs in a new OpenROAD session on the database that the round
+wrote: the nets of the change that the markers name are routed again, every
+other net held, against routing obstructions at the markers of that round and
+of every earlier one (a router marker's box grown by 50 nm on its layer; a
+sign-off marker's point grown by 32 nm on its metal layer and on the cut layers
+below and above it). A marker that names no net of the change stops the
+stage, and so do markers after four rounds. Each repair round has a session of
+its own because, within one session, the router does not take up obstructions
+created after its first call (runs GS6 and GS7); in a new session it did (run
+X2). ``flow/scripts/eco_ghost_rounds.sh`` runs the rounds, and every round's
+markers, routes and checks stay in the ECO's reports folder
+(``8_ghost_status_markers_N.txt``, ``8_ghost_status_check_N.rpt``,
+``8_ghost_status_routing_N``).
 
 Scan chains
 ~~~~~~~~~~~

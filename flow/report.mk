@@ -142,7 +142,9 @@ tnr-handoff:
 .PHONY: tnr-eco-ghost-status
 tnr-eco-ghost-status: $(OBJECTS_DIR)/klayout.lyt
 	mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
-	rm -f $(RESULTS_DIR)/8_ghost_status.*
+	rm -rf $(RESULTS_DIR)/8_ghost_status* $(REPORTS_DIR)/8_ghost_status_route_* \
+		$(REPORTS_DIR)/8_ghost_status_markers_* $(REPORTS_DIR)/8_ghost_status_routing_* \
+		$(REPORTS_DIR)/8_ghost_status_check_[1-9]* $(LOG_DIR)/8_ghost_status*
 	for suffix in odb sdc spef; do \
 		cp $(TNR_ECO_BASE)/7_eco.$$suffix $(RESULTS_DIR)/7_eco_base.$$suffix || exit 1; \
 	done
@@ -151,12 +153,15 @@ tnr-eco-ghost-status: $(OBJECTS_DIR)/klayout.lyt
 	if cmp -s $(REPORTS_DIR)/8_ghost_status_check_0.base.new $(REPORTS_DIR)/8_ghost_status_check_0.base \
 		&& test -s $(REPORTS_DIR)/8_ghost_status_check_0.rpt; then \
 		echo "eco: router check of the base is up to date"; \
+		rm $(REPORTS_DIR)/8_ghost_status_check_0.base.new; \
 	else \
 		TNR_ECO_CHECK_ODB=$(RESULTS_DIR)/7_eco_base.odb TNR_ECO_CHECK_REPORT=$(REPORTS_DIR)/8_ghost_status_check_0.rpt \
 			$(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/8_ghost_status_check_0.log $(TNR_SCRIPTS)/eco_check.tcl || exit 1; \
 		mv $(REPORTS_DIR)/8_ghost_status_check_0.base.new $(REPORTS_DIR)/8_ghost_status_check_0.base; \
 	fi
-	TNR_ECO_BASE=$(TNR_ECO_BASE) $(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/8_ghost_status.log $(TNR_SCRIPTS)/eco_ghost_status.tcl
+	$(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/8_ghost_status.log $(TNR_SCRIPTS)/eco_ghost_status.tcl
+	test -s $(RESULTS_DIR)/8_ghost_status_route_1.odb
+	TNR_OPENROAD="$(OPENROAD_CMD)" TNR_ECO_BASE=$(TNR_ECO_BASE) sh $(TNR_SCRIPTS)/eco_ghost_rounds.sh
 	test -s $(RESULTS_DIR)/8_ghost_status.def
 	$(SCRIPTS_DIR)/klayout.sh -zz -rd design_name=$(DESIGN_NAME) \
 		-rd in_def=$(RESULTS_DIR)/8_ghost_status.def \

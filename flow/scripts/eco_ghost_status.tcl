@@ -510,204 +510,23 @@ foreach net [dict keys $nets] {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_ghost_status.rpt
 eco_lap "global route"
 
-# Check the routed block, as the router sees it with every net routed
-proc check_block {file_name} {
-  file delete $file_name
-  drt::check_drc -output_file $file_name
-  return [read_markers $file_name]
-}
-
-proc read_markers {file_name} {
-  if {![file exists $file_name]} {
-    error "eco_ghost: no router check report $file_name"
-  }
-  set stream [open $file_name]
-  set text [read $stream]
-  close $stream
-  set markers {}
-  foreach entry [lrange [split [string map {"violation type:" "\x01"} $text] "\x01"] 1 end] {
-    if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
-      $entry -> x1 y1 x2 y2 layer]} {
-      error "eco_ghost: unparsed marker in $file_name: [string range $entry 0 200]"
-    }
-    set sources {}
-    regexp {srcs:([^\n]*)} $entry -> sources
-    lappend markers [list [join [split [string trim $entry]] " "] $layer $x1 $y1 $x2 $y2 $sources]
-  }
-  return $markers
-}
-
-# Check the routed block with sign-off's routing check
-# The router's own check and sign-off's routing check read some rules
-# differently: run GS4 passed the first and left one corner-spacing marker on
-# M2 at the second, between a rerouted net and a held one. So once the
-# router's check finds nothing new, the block is written as it stands and
-# sign-off's routing check judges it, from the project's root and into a
-# folder of its own. The base passes that check, so every marker is new.
-# This process holds about 24 GB after the route and the router's check, so
-# the check runs with at most four jobs (run GS6 at twelve ran out of memory
-# beside another sign-off run).
-# Returns the markers as read_markers does, each with the two nets as its
-# sources.
-proc signoff_routing_markers {block round} {
-  set root [file normalize [file join $::env(TNR_SCRIPTS) .. ..]]
-  set stem 8_ghost_status_routing_$round
-  set out [file normalize $::env(REPORTS_DIR)/$stem]
-  file delete -force $out
-  orfs_write_db $::env(RESULTS_DIR)/$stem.odb
-  set jobs [expr {min($::env(NUM_CORES), 4)}]
-  set command [list signoff run signoff/tnr_ghost_status.toml --only routing -j $jobs \
-    -D results=$::env(RESULTS_DIR) -D final=$stem -D base=$::env(TNR_ECO_BASE) --out $out]
-  puts "eco_ghost: $command"
-  set failed [catch {exec sh -c "cd [list $root] && [join $command] 2>&1"} text]
-  file delete $::env(RESULTS_DIR)/$stem.odb
-  puts $text
-  if {[regexp -line {^PASS\s+routing\s} $text]} {
-    return {}
-  }
-  if {![regexp -line {^FAIL\s+routing\s} $text]} {
-    error "eco_ghost: sign-off's routing check gave no verdict (see $out)"
-  }
-  set file_name $out/routing/violations.txt
-  if {![file exists $file_name]} {
-    error "eco_ghost: sign-off's routing check failed without $file_name"
-  }
-  set stream [open $file_name]
-  set lines [split [string trim [read $stream]] "\n"]
-  close $stream
-  set markers {}
-  foreach line $lines {
-    if {![regexp {^(.+)/(\S+): (\S+) and (\S+) at ([-0-9.]+) ([-0-9.]+) um$} $line -> rule layer first second x y]} {
-      error "eco_ghost: unparsed line in $file_name: $line"
-    }
-    lappend markers [list "signoff: $line" $layer $x $y $x $y "net:$first net:$second"]
-  }
-  if {![llength $markers]} {
-    error "eco_ghost: sign-off's routing check failed with no marker in $file_name"
-  }
-  return $markers
-}
-
-# Route against held wires, then close what the check finds
+# Route against held wires: round 1
 # Every other routed net is held as a special net, so no wire of the base
 # moves. The router does not check corner spacing or end-of-line rules
-# against special shapes, so the whole block is checked afterwards. Each new
-# marker becomes a routing obstruction for the next round, in which only the
-# new and changed nets near it are routed again.
-proc route_held {block nets} {
-  set before {}
-  foreach marker [read_markers $::env(REPORTS_DIR)/8_ghost_status_check_0.rpt] {
-    dict set before [lindex $marker 0] 1
-  }
-  puts "eco_ghost: [dict size $before] router-check markers in the base"
-  set route $nets
-  set obstructions {}
-  for {set round 1} {$round <= 4} {incr round} {
-    foreach net $route {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    set held {}
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $nets $net] >= 0} {
-        continue
-      }
-      dict set held $net [eco_route_hold $net]
-    }
-    foreach access_point [$block getAccessPoints] {
-      odb::dbAccessPoint_destroy $access_point
-    }
-    puts "eco_ghost: round $round routes [llength $route] nets, [dict size $held] held, [llength $obstructions] obstructions"
-    set placed {}
-    foreach obstruction $obstructions {
-      lassign $obstruction tech_layer box_x1 box_y1 box_x2 box_y2
-      lappend placed [odb::dbObstruction_create $block $tech_layer $box_x1 $box_y1 $box_x2 $box_y2]
-    }
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/8_ghost_status_route_$round.rpt -verbose 1} message]
-    foreach obstruction $placed {
-      odb::dbObstruction_destroy $obstruction
-    }
-    dict for {net saved} $held {
-      eco_route_release $net {*}$saved
-    }
-    if {$failed} {
-      error $message
-    }
-    eco_lap "route round $round"
-
-    set new {}
-    foreach marker [check_block $::env(REPORTS_DIR)/8_ghost_status_check_$round.rpt] {
-      if {![dict exists $before [lindex $marker 0]]} {
-        lappend new $marker
-      }
-    }
-    puts "eco_ghost: round $round, [llength $new] new router-check markers"
-    eco_lap "check round $round"
-    if {![llength $new]} {
-      set new [signoff_routing_markers $block $round]
-      puts "eco_ghost: round $round, [llength $new] sign-off routing markers"
-      eco_lap "sign-off routing check round $round"
-    }
-    if {![llength $new]} {
-      break
-    }
-    if {$round == 4} {
-      error "eco_ghost: new markers remain after four rounds"
-    }
-
-    # Obstruct each marker for the nets of this change, in the next round's
-    # route only, so that no check sees the obstructions
-    # A router marker gives a box, grown by 50 nm on its layer. Sign-off
-    # gives a point (in run GS4 the centre of the 26 by 18 nm gap between the
-    # two corners), grown by 32 nm on its layer and on the cut layers below
-    # and above it. An obstruction on the metal alone did not move the pin
-    # access via that made GS6's marker, and the router kept its wire; with
-    # the cut layers obstructed too the via moved two tracks away.
-    set dbu [$block getDbUnitsPerMicron]
-    set route {}
-    foreach marker $new {
-      lassign $marker text layer x1 y1 x2 y2 sources
-      puts "eco_ghost:   $text"
-      set tech_layer [[ord::get_db_tech] findLayer $layer]
-      if {$tech_layer eq "NULL"} {
-        error "eco_ghost: marker on unknown layer $layer"
-      }
-      set layers [list $tech_layer]
-      set margin [expr {round(0.05 * $dbu)}]
-      if {[string match "signoff:*" $text]} {
-        set margin [expr {round(0.032 * $dbu)}]
-        foreach cut [list [$tech_layer getLowerLayer] [$tech_layer getUpperLayer]] {
-          if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
-            lappend layers $cut
-          }
-        }
-      }
-      foreach obstructed $layers {
-        lappend obstructions [list $obstructed \
-          [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
-          [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
-      }
-      foreach net $nets {
-        set name [$net getName]
-        if {([string first "net:$name " "$sources "] >= 0 || [string first "net:[string map {\\ {}} $name] " "$sources "] >= 0)
-            && [lsearch -exact $route $net] < 0} {
-          lappend route $net
-        }
-      }
-    }
-    if {![llength $route]} {
-      error "eco_ghost: the new markers name no net of this change"
-    }
-  }
-}
-
-route_held $block [dict keys $nets]
-eco_lap "detailed route"
-
-# Fill and connect
-filler_placement $::env(FILL_CELLS)
-global_connect
+# against special shapes, so the whole block is checked afterwards with the
+# router's check here and with sign-off's routing check in the next step
+# (eco_ghost_rounds.sh). A marker either finds is repaired in a route
+# session of its own (eco_ghost_repair.tcl): within one session the router
+# takes up no obstruction created after its first call (runs GS6 and GS7).
+set route_nets [dict keys $nets]
+eco_route_write_nets $::env(RESULTS_DIR)/8_ghost_status_nets.txt $route_nets
+eco_route_held $block $route_nets {} $::env(REPORTS_DIR)/8_ghost_status_route_1.rpt
+eco_lap "route round 1"
+set new [eco_route_new_markers $block $::env(REPORTS_DIR)/8_ghost_status_check_0.rpt \
+  $::env(REPORTS_DIR)/8_ghost_status_check_1.rpt]
+eco_route_write_markers $::env(REPORTS_DIR)/8_ghost_status_markers_1.txt $new
+puts "eco_ghost: round 1, [llength $new] new router-check markers"
+eco_lap "check round 1"
 
 # Report the chains as the stitch step does
 set chains [chain_registers $block]
@@ -727,20 +546,10 @@ dict for {chain registers} $chains {
 }
 puts "scan_stitch: 8 chains, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 
-# Write the final files
-set final $::env(RESULTS_DIR)/8_ghost_status
-orfs_write_db $final.odb
-write_def $final.def
-write_verilog $final.v -remove_cells [find_physical_only_masters]
-file copy -force $::env(RESULTS_DIR)/7_eco_base.sdc $final.sdc
+# Write the routed database of round 1 and the figures of the summary
+orfs_write_db $::env(RESULTS_DIR)/8_ghost_status_route_1.odb
+set stream [open $::env(RESULTS_DIR)/8_ghost_status_figures.txt w]
+puts $stream "cells added [llength $new_cells]"
+puts $stream "nets routed [dict size $nets]"
+close $stream
 eco_lap "writing"
-
-# Extract the final parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final.spef
-foreach scene {slow fast} {
-  read_spef -corner $scene $final.spef
-}
-eco_lap "extraction"
-tnr_stage_summary $::env(REPORTS_DIR)/8_ghost_status_summary.rpt [list "cells added [llength $new_cells]" "nets routed [dict size $nets]"]

@@ -234,3 +234,222 @@ proc eco_route_release {net wire guides} {
   $wire attach $net
   eco_route_give_guides $net $guides
 }
+
+# Write the names of the nets that the ECO may route, one a line
+proc eco_route_write_nets {file_name nets} {
+  set stream [open $file_name w]
+  foreach net $nets {
+    puts $stream [$net getName]
+  }
+  close $stream
+}
+
+# Read the nets that eco_route_write_nets wrote
+proc eco_route_read_nets {block file_name} {
+  if {![file exists $file_name]} {
+    error "eco_route: no net list $file_name"
+  }
+  set stream [open $file_name]
+  set names [split [string trim [read $stream]] "\n"]
+  close $stream
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_route: net $name of $file_name is not in the database"
+    }
+    lappend nets $net
+  }
+  if {![llength $nets]} {
+    error "eco_route: $file_name lists no net"
+  }
+  return $nets
+}
+
+# Route the given nets while every other routed net is held
+# Their wires are destroyed first. Each obstruction is
+# {tech_layer x_min y_min x_max y_max}; it exists for this route only, so
+# that no later check sees it. The router's own markers go to report.
+proc eco_route_held {block nets obstructions report} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set routed {}
+  foreach net $nets {
+    dict set routed $net 1
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed $net]} {
+      continue
+    }
+    dict set held $net [eco_route_hold $net]
+  }
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+  }
+  puts "eco_route: routing [llength $nets] nets, [dict size $held] held, [llength $obstructions] obstructions"
+  set placed {}
+  foreach obstruction $obstructions {
+    lassign $obstruction tech_layer x_min y_min x_max y_max
+    lappend placed [odb::dbObstruction_create $block $tech_layer $x_min $y_min $x_max $y_max]
+  }
+  set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+  foreach obstruction $placed {
+    odb::dbObstruction_destroy $obstruction
+  }
+  dict for {net saved} $held {
+    eco_route_release $net {*}$saved
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+# Read a router check report as markers
+# A marker is {text layer x_min y_min x_max y_max sources}, in microns, with
+# sources as the report gives them ("net:NAME ...").
+proc eco_route_read_markers {file_name} {
+  if {![file exists $file_name]} {
+    error "eco_route: no router check report $file_name"
+  }
+  set stream [open $file_name]
+  set text [read $stream]
+  close $stream
+  set markers {}
+  foreach entry [lrange [split [string map {"violation type:" "\x01"} $text] "\x01"] 1 end] {
+    if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+      $entry -> x1 y1 x2 y2 layer]} {
+      error "eco_route: unparsed marker in $file_name: [string range $entry 0 200]"
+    }
+    set sources {}
+    regexp {srcs:([^\n]*)} $entry -> sources
+    lappend markers [list [join [split [string trim $entry]] " "] $layer $x1 $y1 $x2 $y2 $sources]
+  }
+  return $markers
+}
+
+# Check the whole block with the router's check, every net as routed, and
+# return the markers that the base's report does not hold
+proc eco_route_new_markers {block base_report report} {
+  set before {}
+  foreach marker [eco_route_read_markers $base_report] {
+    dict set before [lindex $marker 0] 1
+  }
+  file delete $report
+  drt::check_drc -output_file $report
+  set new {}
+  foreach marker [eco_route_read_markers $report] {
+    if {![dict exists $before [lindex $marker 0]]} {
+      lappend new $marker
+    }
+  }
+  puts "eco_route: [dict size $before] router-check markers in the base, [llength $new] new"
+  return $new
+}
+
+# Write markers, one Tcl list a line; read them back
+proc eco_route_write_markers {file_name markers} {
+  set stream [open $file_name w]
+  foreach marker $markers {
+    puts $stream [list {*}$marker]
+  }
+  close $stream
+}
+
+proc eco_route_load_markers {file_name} {
+  if {![file exists $file_name]} {
+    error "eco_route: no marker file $file_name"
+  }
+  set stream [open $file_name]
+  set markers {}
+  foreach line [split [read $stream] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[catch {llength $line} count] || $count != 7} {
+      error "eco_route: unparsed line in $file_name: $line"
+    }
+    lappend markers $line
+  }
+  close $stream
+  return $markers
+}
+
+# Read sign-off's routing violations as markers
+# Each line reads "Rule/Layer: NET_A and NET_B at X Y um"; the point is the
+# centre of the gap between the two shapes.
+proc eco_route_signoff_markers {file_name} {
+  if {![file exists $file_name]} {
+    error "eco_route: no sign-off violation list $file_name"
+  }
+  set stream [open $file_name]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  set markers {}
+  foreach line $lines {
+    if {![regexp {^(.+)/(\S+): (\S+) and (\S+) at ([-0-9.]+) ([-0-9.]+) um$} $line -> rule layer first second x y]} {
+      error "eco_route: unparsed line in $file_name: $line"
+    }
+    lappend markers [list "signoff: $line" $layer $x $y $x $y "net:$first net:$second"]
+  }
+  if {![llength $markers]} {
+    error "eco_route: $file_name holds no marker"
+  }
+  return $markers
+}
+
+# Obstructions for markers
+# A router marker gives a box, grown by 50 nm on its layer. Sign-off gives a
+# point (in run GS4 the centre of the 26 by 18 nm gap between two corners),
+# grown by 32 nm on its layer and on the cut layers below and above it. An
+# obstruction on the metal alone did not move the pin access via that made
+# GS6's marker; with the cut layers obstructed too, the via moved two tracks
+# away (run X2).
+proc eco_route_obstructions {block markers} {
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[$block getDataBase] getTech]
+  set obstructions {}
+  foreach marker $markers {
+    lassign $marker text layer x1 y1 x2 y2 sources
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      error "eco_route: marker on unknown layer $layer: $text"
+    }
+    set layers [list $tech_layer]
+    set margin [expr {round(0.05 * $dbu)}]
+    if {[string match "signoff:*" $text]} {
+      set margin [expr {round(0.032 * $dbu)}]
+      foreach cut [list [$tech_layer getLowerLayer] [$tech_layer getUpperLayer]] {
+        if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
+          lappend layers $cut
+        }
+      }
+    }
+    foreach obstructed $layers {
+      lappend obstructions [list $obstructed \
+        [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+        [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+    }
+  }
+  return $obstructions
+}
+
+# Return the nets among the given ones that a marker names
+proc eco_route_named_nets {markers nets} {
+  set named {}
+  foreach marker $markers {
+    set sources "[lindex $marker 6] "
+    foreach net $nets {
+      set name [$net getName]
+      if {([string first "net:$name " $sources] >= 0
+           || [string first "net:[string map {\\ {}} $name] " $sources] >= 0)
+          && [lsearch -exact $named $net] < 0} {
+        lappend named $net
+      }
+    }
+  }
+  return $named
+}
