@@ -457,16 +457,19 @@ Release 1.1: ghost saturation status
 
 Release 1.1 adds STATUS bit 2, ``GHOST_SATURATED`` (interface, section Ghost
 saturation status), as an ECO on the routed base database (specification,
-section ECO: ghost saturation status). It has not been released yet: the rest
-of this page still describes release 1.0 (database E7). For the chip:
+section ECO: ghost saturation status). It is database GS9, built by ``make
+signoff`` from a fresh clone of commit 2c34df5 and signed off with
+``--release`` (runs signoff-gs9 and release-1.1). The rest of this page
+describes release 1.0 (database E7); for release 1.1 the differences below
+apply:
 
 * The pins, their order and positions, the outline, the supplies and the grid
   do not change, and no base cell moves. The ECO adds 8 cells in free sites
-  and routes 34 nets (runs GS5 and GS6).
+  and routes 34 nets (runs GS8 and GS9).
 * Software sees a new read-only bit. Bits 0 and 1 of STATUS keep their meaning,
   and a release 1.0 block reads bit 2 as 0.
 * The scan chains change length, and with it the polarity at ``scan_out``
-  (run GS5, scan shift passed on all eight):
+  (run GS9, scan shift passed on all eight):
 
   .. list-table::
      :header-rows: 1
@@ -496,12 +499,14 @@ of this page still describes release 1.0 (database E7). For the chip:
        - ``clk``
        - same polarity
 
-* Timing moves little (signoff-gs5 against signoff-e11): setup at SS stays
+* Timing moves little (signoff-gs9 against signoff-e12): setup at SS stays
   +4.3 ps, hold at FF falls from +8.9 to +8.0 ps, clk skew at SS rises from
   58.7 to 58.9 ps, and no port register moves beyond 30 ps of the mean.
-* Every view (GDS, LEF, Liberty, netlists, SPEF, SDC) is to be rebuilt from the
-  ECO database by ``make eco-handoff``. That has not been run on a signed-off
-  ECO database yet, so no view of release 1.1 is delivered.
+* Every view (GDS, LEF, Liberty, netlists, SPEF, SDC) is rebuilt from the ECO
+  database by ``make eco-handoff``, with the parasitics of signoff-gs9 (run
+  H2); the view check passed 20 of 20 on them. Port budgets at the worst
+  group: SS setup +43.5 ps at ``hist_ready``, FF hold +26.1 ps at
+  ``raw_data[5]``.
 
 Known limits
 ------------

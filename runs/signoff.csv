@@ -13,3 +13,17 @@ tnr,setup_slack_ns,0.004259
 tnr,synth_cells,50103
 tnr,timed_endpoints,54219
 tnr,wire_length_um,307706
+tnr_ghost_status,bench_pixels_per_kcycle,1000
+tnr_ghost_status,cell_area_um2,8198.87
+tnr_ghost_status,core_area_um2,25824.1
+tnr_ghost_status,die_area_um2,27570
+tnr_ghost_status,excepted_endpoints,4424
+tnr_ghost_status,exceptions,9
+tnr_ghost_status,hold_slack_ns,0.007962
+tnr_ghost_status,max_delays_ns,0.889
+tnr_ghost_status,period_ns,0.889
+tnr_ghost_status,power_mw,40.4742
+tnr_ghost_status,setup_slack_ns,0.004266
+tnr_ghost_status,synth_cells,50142
+tnr_ghost_status,timed_endpoints,54237
+tnr_ghost_status,wire_length_um,308040

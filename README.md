@@ -21,30 +21,29 @@ synthesised cells with `MAC_UNITS` 26, 6,595 um2 of standard cells and
 6,320 um2 of macros, a 318.816 x 81.000 um core (53.0%, 3.94 to 1) and a
 323.136 x 85.320 um die. The outline is fixed from then on.
 
-**Status of the base: SIGNOFF PASS** from a clean rebuild: `make signoff
-NUM_CORES=12`, run as one command in a fresh clone of commit 73bc616 with
-`build/` linked to an empty folder, built the base from RTL to GDS and its ECO
-threshold step (E11), and `signoff run signoff/tnr.toml --record` gave SIGNOFF
-PASS (signoff-e11) with every recorded figure equal to those of the rebuild of
-8cc2264 (E10, signoff-e10), and every project script passing on the same
-database (loop slack, scan shift, four-state run and physical targets).
-**Release 1.0** is the earlier database E7, signed off by `signoff run
---release` with nothing pending (run release-1.0, SIGNOFF PASS, 29 checks); see
-Release 1.0 below.
-
-**Release 1.1 is not released.** It adds STATUS bit 2, `GHOST_SATURATED`, as a
-functional ECO on the routed base (see Release 1.1 below). The same clean
-rebuild of 73bc616 ran the ECO (GS5) and its sign-off: 27 checks passed and
-routing failed on one corner-spacing marker (signoff-gs5). The stage's repair
-of such a marker works in a session of its own (X2) but not yet inside the
-stage (GS6, GS7); see What is closed and what is open.
+**Release 1.1 is commit 2c34df5** (STATUS bit 2, `GHOST_SATURATED`, as a
+functional ECO on the routed base; see Release 1.1 below). One `make signoff
+NUM_CORES=12`, run as one command in a fresh clone of 2c34df5 with `build/`
+linked to an empty folder, built the base from RTL to GDS with its ECO
+threshold step (E12) and then the ghost-status ECO on it (GS9), in
+3 h 33 min 46 s. Both gave SIGNOFF PASS with `--record` and `signoff/pending` empty
+(signoff-e12 for `signoff/tnr.toml`, signoff-gs9 for
+`signoff/tnr_ghost_status.toml`), every project script passed on both
+databases (loop slack, four-state run, scan shift, physical targets), and
+`signoff run signoff/tnr_ghost_status.toml --release` passed on GS9
+(release-1.1). E12 is the same database as E11 (same MD5) with E10's
+figures, and GS9 has the same DEF and netlist as GS8. **Release 1.0** is the earlier database E7,
+signed off by `signoff run --release` with nothing pending (run release-1.0,
+SIGNOFF PASS, 29 checks); see Release 1.0 below.
 
 ## Targets and results
 
-The figures come from run signoff-e10 and the project scripts that the same
-`make signoff` ran on E10 (RTL of c0c4479, flow of 8cc2264); the clean rebuild
-of 73bc616 gave the same figures (E11, signoff-e11). The ECO's figures are in
-Release 1.1 below.
+The figures of the base come from run signoff-e10 and the project scripts
+that the same `make signoff` ran on E10 (RTL of c0c4479, flow of 8cc2264); the
+clean rebuilds of 73bc616 (E11, signoff-e11) and of 2c34df5 (E12,
+signoff-e12) gave the same figures, and E12's database has the same MD5 as
+E11's. The ECO's figures, release
+1.1's, are in Release 1.1 below.
 [runs/README.rst](runs/README.rst) records every run.
 
 | target | specification | measured | run |
@@ -132,20 +131,23 @@ saturation status) lays down:
   leaf of the other STATUS synchronisers, inverters and the read term. It joins
   the three scan flip-flops to the chains within two registers of each other,
   and routes only the new and changed nets and the base nets whose wires cross
-  the new cells, with every other routed net held as it is.
+  the new cells, with every other routed net held as it is. The router's
+  check and sign-off's routing check then judge the whole block; a marker that
+  either finds is repaired in a route session of its own
+  (`flow/scripts/eco_ghost_rounds.sh`, `eco_ghost_repair.tcl`), and the round
+  that passes both is filled, written and extracted (`eco_ghost_finish.tcl`).
 * `signoff/tnr_ghost_status.toml` signs the result off with the same locked
   limits, equivalence against the patched synthesis, the base database frozen
   (ports, pin order, outline, placement, clock tree; the three new sinks
   excepted) and the ECO's own goals. `make signoff` signs off the base and then
   the ECO, and runs the project's scripts on both databases.
 
-Figures beside release 1.0 and the base. GS5 is the ECO of the clean rebuild of
-73bc616, with the stage that preceded the routing fix; its sign-off
-(signoff-gs5) failed routing only.
+Figures beside release 1.0 and the base. GS9 is the ECO of the release build
+(commit 2c34df5); GS8, the same stage on E11, gave the same DEF and netlist.
 
-| figure | release 1.0 (E7, signoff-e7) | base (E11, signoff-e11) | ECO (GS5, signoff-gs5) |
+| figure | release 1.0 (E7, signoff-e7) | base (E12, signoff-e12) | release 1.1 (GS9, signoff-gs9, release-1.1) |
 |---|---|---|---|
-| verdict | SIGNOFF PASS, released | SIGNOFF PASS | FAIL: routing, 1 corner-spacing marker on M2; 27 checks passed |
+| verdict | SIGNOFF PASS, released | SIGNOFF PASS | SIGNOFF PASS, released (`--release`) |
 | setup at SS | +7.9 ps | +4.3 ps | +4.3 ps |
 | hold (worst, FF) | +8.9 ps | +8.9 ps | +8.0 ps |
 | clk skew at SS (physical targets) | 58.7 ps | 58.7 ps | 58.9 ps |
@@ -154,87 +156,77 @@ Figures beside release 1.0 and the base. GS5 is the ECO of the clean rebuild of
 | loops at FF | +404.4, +402.6, hold +29.2 ps | the same | +405.9, +403.7, hold +29.2 ps |
 | placed cells | 58,461 | 58,461 | 58,469: 8 added, 0 removed, 0 moved |
 | nets routed by the ECO | - | - | 34 (goal at most 83) |
+| router and DRC markers | 0, 0 | 0, 0 | 0, 0 |
 | scan chains | 1,089 to 1,090 | 1,089 to 1,090 | 1,089 to 1,091, shift passes on all eight |
 | static drop, power | 2.16%, 40.5 mW | 2.16%, 40.5 mW | 2.16%, 40.5 mW |
 | mutants | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
 
+The hand-off views of GS9 (`make eco-handoff`) are built and read by the view
+check in run H2.
+
 Not checked, and why:
 
-* the ECO's routing: signoff-gs5 failed on one corner-spacing marker, and the
-  stage's repair of it is not finished (GS6, GS7, X2), so no ECO database has
-  passed sign-off;
-* the release build: no `make signoff NUM_CORES=12` from a fresh clone of a
-  commit whose ECO passes (it takes about 3 h 45 min, run of 73bc616), so there
-  is no release commit, no `signoff run --release` on the ECO's configuration
-  and no hand-off from the ECO database yet;
-* the base's ECO stage keeps its threshold step only: the ghost-status stage's
-  route (new cells, every other net held, the router's check and sign-off's
-  routing check closing each round) has not been tried as the base's repair
-  step; it would be turned on only for a signed-off base result as good as or
-  better than E11's, and no run has made one;
+* the base's ECO stage keeps its threshold step only: the ghost-status
+  stage's route (new cells, every other net held, the router's check and
+  sign-off's routing check closing each round, repairs in sessions of their
+  own) has not been tried as the base's repair step; it would be turned on
+  only for a signed-off base result as good as or better than E12's, and no
+  run has made one;
 * gate-level simulation of the patched netlist with the bench runs inside
-  sign-off (gatesim passed in signoff-gs5, 24 of 24); no other gate-level run
-  was made.
+  sign-off (gatesim passed in signoff-gs9); no other gate-level run was made;
+* DRC where the ECO drew: sign-off's DRC reads a sample of 60 of the die's
+  297 windows, and release-1.1's sample covered the read term and the
+  synchroniser but neither the flag (208.7, 10.8 um) nor the place where round
+  2 routed `net6978` again (255.7, 37.6 um), so that run did not check DRC
+  there (runs/README.rst, release build of 1.1);
+* the checks on GS9 named under release 1.0 (SRAM model, views, ATPG,
+  antennas, the chip-level runs) are left out for the same reasons.
 
 
 ## What is closed and what is open
 
-The figures below come from the clean rebuild of 73bc616 (E11, signoff-e11,
-GS5, signoff-gs5) and the runs GS4 to GS7, X2, signoff-x2 and CI1 to CI3 named with them
-(runs/README.rst).
+The figures below come from the release build of 2c34df5 (E12, signoff-e12,
+GS9, signoff-gs9, release-1.1, H2) and the runs GS8, signoff-gs8, X3 and CI1 to
+CI3 named with them (runs/README.rst).
 
 Closed:
 
-* the clean rebuild of the base: one `make signoff NUM_CORES=12` in a fresh
-  clone of 73bc616 with an empty build folder gave SIGNOFF PASS (signoff-e11)
-  with `signoff/pending` empty, every recorded figure equal to signoff-e10's,
-  and every project script passing on E11; the same command then built and
-  signed off the ECO (GS5), in 3 h 42 min 26 s in all;
-* release 1.0: SIGNOFF PASS with `--release` on E7 (release-1.0);
+* release 1.1: one `make signoff NUM_CORES=12` in a fresh clone of 2c34df5
+  with an empty build folder built and signed off the base (E12, signoff-e12)
+  and the ECO (GS9, signoff-gs9), both SIGNOFF PASS with `signoff/pending`
+  empty and every project script passing, in 3 h 33 min 46 s; `signoff run
+  signoff/tnr_ghost_status.toml --release` passed on GS9 (release-1.1); the
+  records are in the commit that follows 2c34df5, which changes nothing else;
+* the ECO's route: every other net is held, the base nets that cross a new
+  cell are routed again, and each marker that the router's check or sign-off's
+  routing check finds is repaired in a route session of its own. On the one
+  corner-spacing marker that round 1 leaves (M2, between the rerouted core
+  reset `net6978` and a held base wire), round 2 routes `net6978` alone and
+  both checks pass: 0 router markers, routing and DRC pass. The stage takes
+  about half an hour at twelve threads with two sign-off routing checks
+  (GS8), and a fresh clone gives the same DEF and netlist (GS8, GS9); bad
+  inputs to the rounds fail (X3);
 * the function side of release 1.1: STATUS bit 2 in the patched RTL, the
   interface text (lag, resets, the clamped update that meets a core reset),
   the model's bit and the bench's saturation checks inside the existing twelve
   runs; bench, coverage (100% of lines and branches), mutants (26 of 30, 19
   of 20), gate-level runs, equivalence with the patched synthesis, crossings
-  and frozen all pass on GS5 (signoff-gs5), and CI runs the ECO's bench,
-  coverage and mutants (CI1, CI2);
-* the ECO's placement and netlist: 8 cells added in free sites, none removed
-  or moved, the three flip-flops on the clocks that the patched synthesis
-  gives them, chains of 1,089 to 1,091 with the shift simulation passing on
-  all eight, setup +4.3 ps at SS, hold +8.0 ps at FF, clk skew 58.9 ps at SS,
-  no port register beyond 30 ps, both loops met at SS and FF with no exception
-  (integrator +41.3 ps against +40.0 ps before, 13-step loop +28.4 ps both)
-  (GS5, signoff-gs5);
-* the ECO's route keeps every base wire that it need not touch: every other
-  net is held, the base nets that cross a new cell are routed again (GS3's
-  seven LVS shorts; LVS passes on GS4 and GS5), the route takes about five
-  minutes, and a fresh clone gives the same DEF and netlist at twelve threads
-  (GS4 and GS5);
-* port registers (DR-9), clock balance (60 ps limit, K2), the control-logic
-  survivor (M3), size by unit (U1), the floorplan picture and the release 1.0
-  hand-off (H1, V1) as before.
+  and frozen all pass on GS9 (signoff-gs9), and CI runs the ECO's bench,
+  coverage and mutants (CI1 to CI3);
+* the ECO's placement, netlist and timing: 8 cells added in free sites, none
+  removed or moved, the three flip-flops on the clocks that the patched
+  synthesis gives them, chains of 1,089 to 1,091 with the shift simulation
+  passing on all eight, setup +4.3 ps at SS, hold +8.0 ps at FF, clk skew
+  58.9 ps at SS, no port register beyond 30 ps, both loops met at SS and FF
+  with no exception (integrator +41.3 ps against +40.0 ps before, 13-step loop
+  +28.4 ps both) (signoff-gs9);
+* the clean rebuild of the base, release 1.0 (release-1.0), port registers
+  (DR-9), clock balance (60 ps limit, K2), the control-logic survivor (M3),
+  size by unit (U1), the floorplan picture and the release 1.0 hand-off (H1,
+  V1) as before.
 
 Open:
 
-* release 1.1 is not signed off. GS5's sign-off failed routing on one
-  corner-spacing marker on M2 between the rerouted core reset (`net6978`) and
-  a held base wire, which the router's own check does not report. The stage
-  now closes each round with sign-off's routing check and obstructs the marker
-  on its metal and cut layers for the next round, but within one session the
-  router does not take up obstructions added after its first call: GS6 and
-  GS7 kept the marker, while X2, the same obstruction in a new session on
-  GS4's database, moved the via, and that hand-made database passed every
-  layout, deck and timing check and the frozen check (signoff-x2; its netlist
-  is GS5's, whose function and logic checks passed). The repair rounds must
-  run in sessions of their own; until then `make eco-layout` runs four rounds
-  (about 1 h 20 min at twelve threads) and stops with an error, so `make
-  signoff` signs off the base and fails on the ECO;
-* the release build: once the ECO passes, one `make signoff NUM_CORES=12`
-  from a fresh clone (about 3 h 45 min at 73bc616), `signoff run --release` on
-  the ECO configuration, `make eco-handoff` and the view check, and the records
-  in the commit that follows; none of that has been run for 1.1;
-* each sign-off routing check inside the stage takes about 9.5 minutes at
-  four jobs, which the 24 GB that the route session holds allows;
 * the base's ECO stage keeps its threshold step; the ghost-status method has
   not been tried as the base's repair step;
 * the margins are thin: clk skew 58.7 ps (ECO 58.9 ps) against 60 ps at SS,
@@ -243,13 +235,12 @@ Open:
   output, so margins at the ports come from sign-off (V1);
 * the DRT-1231 retry of the base's ECO stage has not been exercised;
 * one control-logic mutant is decided differently from run to run (20 of 20 in
-  signoff-e5 and in CI1's base run, 19 of 20 in signoff-e7, signoff-e11 and
-  signoff-gs5, same RTL and bench): mutant 109, the read-request survivor that
-  changes nothing at the ports (M3);
+  signoff-e5 and in CI1's base run, 19 of 20 in signoff-e7, signoff-e11,
+  signoff-e12 and signoff-gs9, same RTL and bench): mutant 109, the
+  read-request survivor that changes nothing at the ports (M3);
 * CI took 25 min 48 s and 25 min 33 s at three threads beside other runs
   (CI2, CI3) and 18 min 13 s beside one rebuild (CI1), against an aim of 20
-  minutes; its longest
-  step is the flow to global placement (777 s in CI1);
+  minutes; its longest step is the flow to global placement (777 s in CI1);
 * size: 50,112 synthesised cells with `MAC_UNITS` 26, above the plan's 48,000
   at the bottom of the allowed range; nothing was padded or cut.
 
