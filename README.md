@@ -174,11 +174,12 @@ Not checked, and why:
   run has made one;
 * gate-level simulation of the patched netlist with the bench runs inside
   sign-off (gatesim passed in signoff-gs9); no other gate-level run was made;
-* DRC where the ECO drew: sign-off's DRC reads a sample of 60 of the die's
-  297 windows, and release-1.1's sample covered the read term and the
-  synchroniser but neither the flag (208.7, 10.8 um) nor the place where round
-  2 routed `net6978` again (255.7, 37.6 um), so that run did not check DRC
-  there (runs/README.rst, release build of 1.1);
+* DRC reads a sample: sign-off's DRC checks 60 of the die's 297 windows.
+  release-1.1's sample covered the read term and the synchroniser but neither
+  the flag (208.7, 10.8 um) nor the place where round 2 routed `net6978`
+  again (255.7, 37.6 um); six more samples drawn with `--seed` on GS9 (D1 to
+  D6) passed and covered both, and the rest of the die is checked only as far
+  as the seven samples reach;
 * the checks on GS9 named under release 1.0 (SRAM model, views, ATPG,
   antennas, the chip-level runs) are left out for the same reasons.
 
@@ -186,8 +187,8 @@ Not checked, and why:
 ## What is closed and what is open
 
 The figures below come from the release build of 2c34df5 (E12, signoff-e12,
-GS9, signoff-gs9, release-1.1, H2) and the runs GS8, signoff-gs8, X3 and CI1 to
-CI3 named with them (runs/README.rst).
+GS9, signoff-gs9, release-1.1, H2) and the runs GS8, signoff-gs8, X3, D1 to
+D6 and CI1 to CI4 named with them (runs/README.rst).
 
 Closed:
 
@@ -238,9 +239,10 @@ Open:
   signoff-e5 and in CI1's base run, 19 of 20 in signoff-e7, signoff-e11,
   signoff-e12 and signoff-gs9, same RTL and bench): mutant 109, the
   read-request survivor that changes nothing at the ports (M3);
-* CI took 25 min 48 s and 25 min 33 s at three threads beside other runs
-  (CI2, CI3) and 18 min 13 s beside one rebuild (CI1), against an aim of 20
-  minutes; its longest step is the flow to global placement (777 s in CI1);
+* CI took 25 min 48 s, 25 min 33 s and 23 min 47 s at three threads beside
+  other runs (CI2, CI3, CI4) and 18 min 13 s beside one rebuild (CI1),
+  against an aim of 20 minutes; its longest step is the flow to global
+  placement (777 s in CI1, 1,020 s in CI4);
 * size: 50,112 synthesised cells with `MAC_UNITS` 26, above the plan's 48,000
   at the bottom of the allowed range; nothing was padded or cut.
 
