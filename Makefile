@@ -115,13 +115,13 @@ SIGNOFF_FLAGS ?= --record
 FINAL_NETLIST = $(RESULTS)/$(FINAL_STEM).v
 FINAL_SPEF    = $(RESULTS)/$(FINAL_STEM).spef
 STITCH_LOG    = $(BUILD)/logs/asap7/tnr/base/3_3_place_gp.log
-# The base is signed off first, then the ghost-status ECO is built on the
-# base database and signed off with the same scripts.
+# The base is signed off first, then each ECO is built on the database before
+# it and signed off with the same scripts.
 signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory eco-synth eco-layout && $(MAKE) --no-print-directory signoff-eco || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: every step passed on the base and the ECO"; else echo "signoff: a step failed"; fi; \
+	$(MAKE) --no-print-directory signoff-ecos || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: every step passed on the base and every ECO"; else echo "signoff: a step failed"; fi; \
 	exit $$status
 
 signoff-base:
@@ -246,20 +246,36 @@ synth-units:
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
 
-# Ghost-status ECO
-# The frozen RTL and bench stay as released. The ECO's patches apply to a
-# copy, which its design.json names, and the copy is synthesised with the
-# same flow settings for equivalence. Only files whose content changed are
-# copied, so that the flow does not redo synthesis for a bench change.
-ECO_NAME     = ghost_status
+# Functional ECOs
+# The frozen RTL and bench stay as released. Each ECO's patches apply, after
+# those of the ECO it is built on, to a copy that its design.json names, and
+# the copy is synthesised with the same flow settings for equivalence. Only
+# files whose content changed are copied, so that the flow does not redo
+# synthesis for a bench change. ECO_NAME selects the ECO: ghost_status on the
+# base database, reset_weight on the ghost-status database.
+ECO_NAME    ?= ghost_status
 ECO_DIR      = eco/$(ECO_NAME)
 ECO_SOURCE   = build/eco/$(ECO_NAME)/src
 ECO_BUILD    = build/eco/$(ECO_NAME)/tnr
 ECO_RESULTS  = $(ECO_BUILD)/results/asap7/tnr/base
-ECO_PATCHES  = $(ECO_DIR)/rtl.patch $(ECO_DIR)/bench.patch
 
-.PHONY: eco-source eco-synth signoff-base signoff-eco
+ECO_PATCHES_ghost_status = eco/ghost_status/rtl.patch eco/ghost_status/bench.patch
+ECO_PATCHES_reset_weight = $(ECO_PATCHES_ghost_status) eco/reset_weight/rtl.patch eco/reset_weight/bench.patch
+ECO_PATCHES  = $(ECO_PATCHES_$(ECO_NAME))
+
+ECO_STEM_ghost_status = 8_ghost_status
+ECO_STEM_reset_weight = 9_reset_weight
+ECO_STEM     = $(ECO_STEM_$(ECO_NAME))
+
+ECO_BASE_ghost_status      = $(RESULTS)
+ECO_BASE_STEM_ghost_status = 7_eco
+ECO_BASE_reset_weight      = build/eco/ghost_status/tnr/results/asap7/tnr/base
+ECO_BASE_STEM_reset_weight = 8_ghost_status
+ECO_BASE_STEM = $(ECO_BASE_STEM_$(ECO_NAME))
+
+.PHONY: eco-source eco-synth signoff-base signoff-eco signoff-ecos
 eco-source:
+	test -n "$(ECO_PATCHES)" || { echo "eco-source: unknown ECO $(ECO_NAME)"; exit 1; }
 	rm -rf $(ECO_SOURCE).new
 	mkdir -p $(ECO_SOURCE).new
 	cp -r rtl tb $(ECO_SOURCE).new/
@@ -275,7 +291,7 @@ eco-source:
 eco-synth: eco-source
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DIR)/design.json synth
 
-# The ECO starts from the base database that make eco wrote, unchanged.
+# Each ECO starts from the database of the one before it, unchanged.
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	DESIGN_JSON=$(abspath $(ECO_DIR)/design.json) \
@@ -283,23 +299,33 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
-ECO_BASE     ?= $(RESULTS)
-ECO_FINAL     = $(ECO_RESULTS)/8_ghost_status
+ECO_BASE     ?= $(ECO_BASE_$(ECO_NAME))
+ECO_FINAL     = $(ECO_RESULTS)/$(ECO_STEM)
 .PHONY: eco-layout
 eco-layout: eco-source
-	test -s $(ECO_BASE)/7_eco.odb || { echo "eco-layout: no base database in $(ECO_BASE)"; exit 1; }
-	$(ECO_ORFS) -f flow/report.mk tnr-eco-ghost-status TNR_ECO_BASE=$(abspath $(ECO_BASE))
+	test -s $(ECO_BASE)/$(ECO_BASE_STEM).odb || { echo "eco-layout: no $(ECO_BASE_STEM).odb in $(ECO_BASE)"; exit 1; }
+	$(ECO_ORFS) -f flow/report.mk tnr-eco-$(subst _,-,$(ECO_NAME)) TNR_ECO_BASE=$(abspath $(ECO_BASE))
 
 # Sign-off of the ECO and the project's scripts on its database
-ECO_SIGNOFF_OUT ?= build/signoff/tnr_ghost_status
+ECO_SIGNOFF_OUT ?= build/signoff/tnr_$(ECO_NAME)
 signoff-eco: eco-source
 	@status=0; \
-	signoff run signoff/tnr_ghost_status.toml -j $(NUM_CORES) -D base=$(ECO_BASE) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tnr_$(ECO_NAME).toml -j $(NUM_CORES) -D base=$(ECO_BASE) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory loop-slack FINAL_ODB=$(ECO_FINAL).odb FINAL_SPEF=$(ECO_FINAL).spef || status=1; \
 	scripts/fourstate_sim.sh $(ECO_SOURCE) build/eco/$(ECO_NAME)/fourstate || status=1; \
-	scripts/scan_shift_sim $(ECO_FINAL).v $(ECO_BUILD)/logs/asap7/tnr/base/8_ghost_status.log build/eco/$(ECO_NAME)/scan_shift || status=1; \
+	scripts/scan_shift_sim $(ECO_FINAL).v $(ECO_BUILD)/logs/asap7/tnr/base/$(ECO_STEM).log build/eco/$(ECO_NAME)/scan_shift || status=1; \
 	$(MAKE) --no-print-directory physical-targets FINAL_ODB=$(ECO_FINAL).odb FINAL_SPEF=$(ECO_FINAL).spef || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff-eco: every step passed"; else echo "signoff-eco: a step failed"; fi; \
+	if [ $$status -eq 0 ]; then echo "signoff-eco: every step passed on $(ECO_NAME)"; else echo "signoff-eco: a step failed on $(ECO_NAME)"; fi; \
+	exit $$status
+
+# Build and sign off every ECO in order, each on the database of the one before
+ECO_CHAIN = ghost_status reset_weight
+signoff-ecos:
+	@status=0; \
+	for name in $(ECO_CHAIN); do \
+		$(MAKE) --no-print-directory ECO_NAME=$$name eco-synth eco-layout || { status=1; break; }; \
+		$(MAKE) --no-print-directory ECO_NAME=$$name signoff-eco || status=1; \
+	done; \
 	exit $$status
 
 # Hand-off views of the ECO database, with its sign-off's parasitics
@@ -307,4 +333,4 @@ ECO_HANDOFF_RUN ?= the ECO sign-off run
 .PHONY: eco-handoff
 eco-handoff:
 	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DIR)/design.json \
-		FINAL_STEM=8_ghost_status SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF_RUN="$(ECO_HANDOFF_RUN)"
+		FINAL_STEM=$(ECO_STEM) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF_RUN="$(ECO_HANDOFF_RUN)"

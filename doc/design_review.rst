@@ -167,3 +167,37 @@ scripts.
      - moderate
      - The synchroniser pair joins a ``pclk`` chain, one register of that chain moves to another chain, and the flag joins a third, so the lengths stay within two.
      - the floorplan check's chain balance and the scan shift simulation on the ECO database
+
+Reset-and-weight ECO
+--------------------
+
+Two faults of release 1.1 were shown by simulation at the rated clocks and
+repaired as a second functional ECO (specification, section ECO: APB reset and
+blend weight). The bench runs are those of that ECO's patched bench
+(``eco/reset_weight/design.json``), where each new test shares a run with an
+older one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RW-1
+     - With ``presetn`` low across one rising ``pclk`` edge, the response mask ends one cycle before the shadow bank is cleared, so a waiting read of SHIFTS returns the old value, and a waiting write is refused with ``apb_slverr`` on the acknowledge of the commit that the reset withdrew.
+     - serious
+     - ``respond`` is also masked by ``shadow_reset``, so a waiting transfer completes on the sixth rising ``pclk`` edge after ``presetn`` rises, whatever the length of the reset.
+     - ``apb_reset_short`` (one-edge and two-edge resets, reads from each start edge, a write after a taken commit, the completion edge) in the run ``apb_reset,apb_reset_short``
+   * - RW-2
+     - The blend weight reaches 64, which Q0.6 cannot hold: with zero coefficients and ``rshr(B2[4], BLEND_SHIFT)`` = 64 the fused pixel equals the history pixel.
+     - serious
+     - The weight requantiser, the interface's formula and the model hold the weight to 0 to 63, and the ECO's cases are generated with that limit.
+     - ``weight_limit`` (raw 1000, history 2000, every fused pixel 1984) in the run ``saturation,weight_limit``
+   * - RW-3
+     - The repair relies on the core dropping the acknowledge of a withdrawn commit within one ``pclk`` period.
+     - moderate
+     - The specification derives the margin (four ``clk`` cycles, 3.6 ns against 10 ns) and the ``clk`` period at which it would be gone.
+     - ``apb_reset_short`` (case of a taken commit) and sign-off's crossings check

@@ -240,7 +240,7 @@ pixels, each converted to INT8 as ``a = (x >> 4) - 128``.
    * - coefficients m = 0 to 3 (Q0.8)
      - ``coef[m] = clamp(rshr(acc2[m], COEF_SHIFT), 0, 255)``
    * - blend weight (Q0.6)
-     - ``w = clamp(rshr(acc2[4] - g, BLEND_SHIFT), 0, 64)``
+     - ``w = clamp(rshr(acc2[4] - g, BLEND_SHIFT), 0, 63)``
 
 Weights are signed 8-bit and biases signed 16-bit. Every accumulator fits 24 bits,
 so the order of the multiply-accumulates does not change the result. The ghost
@@ -515,9 +515,20 @@ restart at the first transfer of the same frame. A source that does not restart
 leaves the ports a frame apart for good.
 
 **APB reset alone** (``presetn`` low). A pending commit is withdrawn first, and
-the shadow bank returns to its defaults two ``pclk`` cycles later. ``apb_ready``
-stays low until then, so a transfer started in that time waits a few ``pclk``
-cycles and then completes normally. The core goes on with its active bank. If the core had
-already taken the request, the active bank holds the complete shadow bank as it
-was before the reset, never a mix. Software should commit again after an APB
-reset if it cannot tell whether the commit was made.
+the shadow bank returns to its defaults two ``pclk`` cycles later. The core goes
+on with its active bank. If the core had already taken the request, the active
+bank holds the complete shadow bank as it was before the reset, never a mix.
+Software should commit again after an APB reset if it cannot tell whether the
+commit was made.
+
+``apb_ready`` is held low from the second rising ``pclk`` edge after ``presetn``
+falls until the fifth rising edge after it rises. A transfer whose access phase
+starts in that time waits, and it completes on the sixth rising ``pclk`` edge
+after ``presetn`` rises, whatever the length of the reset. Its response is
+formed after the shadow bank has been cleared and after the acknowledge of the
+withdrawn commit has returned low. A read of the shadow bank therefore returns
+the defaults, COMMIT reads 0, and a write to the shadow bank or to COMMIT is not
+refused for a pending commit. The acknowledge falls within four ``clk`` periods
+of the withdrawal, which is well inside one ``pclk`` period at the rated clocks.
+A transfer whose access phase starts one edge earlier completes on the next
+edge as usual, before the shadow bank is cleared.

@@ -621,7 +621,7 @@ below and above it). A marker that names no net of the change stops the
 stage, and so do markers after four rounds. Each repair round has a session of
 its own because, within one session, the router does not take up obstructions
 created after its first call (runs GS6 and GS7); in a new session it did (run
-X2). ``flow/scripts/eco_ghost_rounds.sh`` runs the rounds, and every round's
+X2). ``flow/scripts/eco_rounds.sh`` runs the rounds, and every round's
 markers, routes and checks stay in the ECO's reports folder
 (``8_ghost_status_markers_N.txt``, ``8_ghost_status_check_N.rpt``,
 ``8_ghost_status_routing_N``).
@@ -651,4 +651,80 @@ The ECO's own targets in ``signoff/tnr_ghost_status.toml`` follow from the list
 above: at most 8 cells added, none removed and none moved, and at most 83 nets
 routed. Repair cells, if timing needed any, would have to be added to this
 section first. Timing, the loops, skew, port registers, scan shift and the
+physical targets are held to the same limits as the base.
+
+ECO: APB reset and blend weight
+-------------------------------
+
+Release 1.2 makes two repairs as one functional ECO on the routed release 1.1
+database, in the same way as release 1.1. ``eco/reset_weight/rtl.patch`` and
+``bench.patch`` are applied after the ghost-status patches to a copy in
+``build/eco/reset_weight/src``, the copy is synthesised with the base's flow
+settings, and ``flow/scripts/eco_reset_weight.tcl`` edits the ghost-status
+database (``make eco-layout ECO_NAME=reset_weight``).
+``signoff/tnr_reset_weight.toml`` signs the result off with the same limits,
+against the patched synthesis for equivalence and with the ghost-status
+database frozen. ``make signoff`` builds and signs off the base, the
+ghost-status ECO and this ECO in that order.
+
+The RTL changes are two. In ``tnr_apb_regs`` the response term ``respond`` is
+also masked by ``shadow_reset``, so that a transfer that waits out an APB reset
+completes only after the shadow bank has been cleared. By then the
+acknowledge of a commit that the reset withdrew has returned low as well.
+``preset`` clears ``commit_request`` on its first edge, the core drops
+``commit_ack`` at most four ``clk`` cycles later (two synchroniser stages, one
+register and the clock-to-output, 3.6 ns at 889 ps), which is inside one
+``pclk`` period, and the low acknowledge passes the two ``pclk`` stages on the
+same edge as ``shadow_reset`` falls. The margin is about 6 ns at the rated
+clocks (``clk`` 889 ps, ``pclk`` 10 ns), and it would be gone with a ``clk``
+period above about 2.5 ns. In ``tnr_pipeline`` the weight
+requantiser's limit falls from 64 to 63, so the blend weight stays within
+Q0.6.
+
+Cells and nets of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The select input ``apb_sel`` is read only by ``respond``, so gating its net
+with the inverted ``shadow_reset`` gives the patched ``respond`` exactly. The
+old weight next state is at most 64, so its bit 6 is set only for 64, and
+OR-ing bit 6 into bits 0 to 5 gives the patched value. The patched next state
+of bit 6 is 0 for every input, although synthesis keeps its gates and both
+flip-flops of that bit (``blend_weight[6]`` and ``u_blend.weight[6]``), so
+the first one's D is tied low and the old bit 6 term feeds only the clamp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - function
+   * - ``eco_apb_select_gate``
+     - AND2x2
+     - ``apb_sel`` and the QN of ``shadow_reset``, in place of ``apb_sel`` at
+       every load
+   * - ``eco_blend_weight_clamp_0`` to ``_5``
+     - OR2x2, six
+     - weight next-state bit i or bit 6, at each flip-flop's D
+   * - ``eco_blend_weight_top_tie``
+     - TIELOx1
+     - D of ``blend_weight[6]``
+
+That is 8 added cells, with none removed or moved, and no flip-flop, so the
+clock tree and the scan chains stay as they are. The change creates 8 nets
+(the gated select, the six clamped next states and the tie) and changes 9:
+the select net, the QN of ``shadow_reset`` and the seven old weight next
+states. The new cells draw their pins only on M1, which carries no routing, so
+no routed net crosses them, and at most 17 nets are routed. The ECO's log
+gives the count (``routed nets cross the new cells``).
+
+The route and its repair rounds are those of the ghost-status ECO
+(``flow/scripts/eco_rounds.sh``, ``eco_repair.tcl`` and ``eco_finish.tcl``, with
+the file stem ``9_reset_weight``).
+
+Bounds
+~~~~~~
+
+The ECO's own targets in ``signoff/tnr_reset_weight.toml`` follow from the
+list above: at most 8 cells added, none removed and none moved, and at most
+17 nets routed. Timing, the loops, skew, port registers, scan shift and the
 physical targets are held to the same limits as the base.

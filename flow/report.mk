@@ -137,38 +137,49 @@ tnr-handoff:
 	python3 $(TNR_SCRIPTS)/handoff_files.py --dir $(HANDOFF_DIR) --design $(DESIGN_NAME) --run $(HANDOFF_RUN) \
 		--database $(RESULTS_DIR)/$(TNR_FINAL_STEM).odb --gds-cells $(HANDOFF_LOGS)/gds_cells.txt
 
-# Ghost-status ECO on the routed base database, then its GDS from the DEF
-# TNR_ECO_BASE names the base's results folder.
-.PHONY: tnr-eco-ghost-status
-tnr-eco-ghost-status: $(OBJECTS_DIR)/klayout.lyt
+# Functional ECOs on a routed database, then the GDS from the DEF
+# TNR_ECO_BASE names the results folder of the database that the ECO starts
+# from, which is copied to START first: the base's 7_eco for the ghost-status
+# ECO, the ghost-status ECO's 8_ghost_status for the reset-and-weight ECO.
+.PHONY: tnr-eco-ghost-status tnr-eco-reset-weight
+tnr-eco-ghost-status: TNR_ECO_STEM = 8_ghost_status
+tnr-eco-ghost-status: TNR_ECO_FROM = 7_eco
+tnr-eco-ghost-status: TNR_ECO_SCRIPT = eco_ghost_status.tcl
+tnr-eco-ghost-status: TNR_ECO_SIGNOFF = signoff/tnr_ghost_status.toml
+tnr-eco-reset-weight: TNR_ECO_STEM = 9_reset_weight
+tnr-eco-reset-weight: TNR_ECO_FROM = 8_ghost_status
+tnr-eco-reset-weight: TNR_ECO_SCRIPT = eco_reset_weight.tcl
+tnr-eco-reset-weight: TNR_ECO_SIGNOFF = signoff/tnr_reset_weight.toml
+tnr-eco-ghost-status tnr-eco-reset-weight: $(OBJECTS_DIR)/klayout.lyt
 	mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
-	rm -rf $(RESULTS_DIR)/8_ghost_status* $(REPORTS_DIR)/8_ghost_status_route_* \
-		$(REPORTS_DIR)/8_ghost_status_markers_* $(REPORTS_DIR)/8_ghost_status_routing_* \
-		$(REPORTS_DIR)/8_ghost_status_check_[1-9]* $(LOG_DIR)/8_ghost_status*
+	rm -rf $(RESULTS_DIR)/$(TNR_ECO_STEM)* $(REPORTS_DIR)/$(TNR_ECO_STEM)_route_* \
+		$(REPORTS_DIR)/$(TNR_ECO_STEM)_markers_* $(REPORTS_DIR)/$(TNR_ECO_STEM)_routing_* \
+		$(REPORTS_DIR)/$(TNR_ECO_STEM)_check_[1-9]* $(LOG_DIR)/$(TNR_ECO_STEM)*
 	for suffix in odb sdc spef; do \
-		cp $(TNR_ECO_BASE)/7_eco.$$suffix $(RESULTS_DIR)/7_eco_base.$$suffix || exit 1; \
+		cp $(TNR_ECO_BASE)/$(TNR_ECO_FROM).$$suffix $(RESULTS_DIR)/$(TNR_ECO_FROM)_base.$$suffix || exit 1; \
 	done
-	# Check the base once for each database content
-	cd $(RESULTS_DIR) && md5sum 7_eco_base.odb > $(REPORTS_DIR)/8_ghost_status_check_0.base.new
-	if cmp -s $(REPORTS_DIR)/8_ghost_status_check_0.base.new $(REPORTS_DIR)/8_ghost_status_check_0.base \
-		&& test -s $(REPORTS_DIR)/8_ghost_status_check_0.rpt; then \
-		echo "eco: router check of the base is up to date"; \
-		rm $(REPORTS_DIR)/8_ghost_status_check_0.base.new; \
+	# Check the start once for each database content
+	cd $(RESULTS_DIR) && md5sum $(TNR_ECO_FROM)_base.odb > $(REPORTS_DIR)/$(TNR_ECO_STEM)_check_0.base.new
+	if cmp -s $(REPORTS_DIR)/$(TNR_ECO_STEM)_check_0.base.new $(REPORTS_DIR)/$(TNR_ECO_STEM)_check_0.base \
+		&& test -s $(REPORTS_DIR)/$(TNR_ECO_STEM)_check_0.rpt; then \
+		echo "eco: router check of the start is up to date"; \
+		rm $(REPORTS_DIR)/$(TNR_ECO_STEM)_check_0.base.new; \
 	else \
-		TNR_ECO_CHECK_ODB=$(RESULTS_DIR)/7_eco_base.odb TNR_ECO_CHECK_REPORT=$(REPORTS_DIR)/8_ghost_status_check_0.rpt \
-			$(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/8_ghost_status_check_0.log $(TNR_SCRIPTS)/eco_check.tcl || exit 1; \
-		mv $(REPORTS_DIR)/8_ghost_status_check_0.base.new $(REPORTS_DIR)/8_ghost_status_check_0.base; \
+		TNR_ECO_CHECK_ODB=$(RESULTS_DIR)/$(TNR_ECO_FROM)_base.odb TNR_ECO_CHECK_REPORT=$(REPORTS_DIR)/$(TNR_ECO_STEM)_check_0.rpt \
+			$(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/$(TNR_ECO_STEM)_check_0.log $(TNR_SCRIPTS)/eco_check.tcl || exit 1; \
+		mv $(REPORTS_DIR)/$(TNR_ECO_STEM)_check_0.base.new $(REPORTS_DIR)/$(TNR_ECO_STEM)_check_0.base; \
 	fi
-	$(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/8_ghost_status.log $(TNR_SCRIPTS)/eco_ghost_status.tcl
-	test -s $(RESULTS_DIR)/8_ghost_status_route_1.odb
-	TNR_OPENROAD="$(OPENROAD_CMD)" TNR_ECO_BASE=$(TNR_ECO_BASE) sh $(TNR_SCRIPTS)/eco_ghost_rounds.sh
-	test -s $(RESULTS_DIR)/8_ghost_status.def
+	$(OPENROAD_CMD) -no_splash -log $(LOG_DIR)/$(TNR_ECO_STEM).log $(TNR_SCRIPTS)/$(TNR_ECO_SCRIPT)
+	test -s $(RESULTS_DIR)/$(TNR_ECO_STEM)_route_1.odb
+	TNR_OPENROAD="$(OPENROAD_CMD)" TNR_ECO_BASE=$(TNR_ECO_BASE) TNR_ECO_STEM=$(TNR_ECO_STEM) \
+		TNR_ECO_START=$(TNR_ECO_FROM)_base TNR_ECO_SIGNOFF=$(TNR_ECO_SIGNOFF) sh $(TNR_SCRIPTS)/eco_rounds.sh
+	test -s $(RESULTS_DIR)/$(TNR_ECO_STEM).def
 	$(SCRIPTS_DIR)/klayout.sh -zz -rd design_name=$(DESIGN_NAME) \
-		-rd in_def=$(RESULTS_DIR)/8_ghost_status.def \
+		-rd in_def=$(RESULTS_DIR)/$(TNR_ECO_STEM).def \
 		-rd in_files="$(GDSOAS_FILES) $(WRAPPED_GDSOAS)" \
 		-rd seal_file="$(SEAL_GDSOAS)" \
-		-rd out_file=$(RESULTS_DIR)/8_ghost_status.gds \
+		-rd out_file=$(RESULTS_DIR)/$(TNR_ECO_STEM).gds \
 		-rd tech_file=$(OBJECTS_DIR)/klayout.lyt \
 		-rd layer_map=$(GDS_LAYER_MAP) \
-		-r $(UTILS_DIR)/def2stream.py > $(LOG_DIR)/8_ghost_status_gds.log 2>&1 || { tail -20 $(LOG_DIR)/8_ghost_status_gds.log; exit 1; }
-	test -s $(RESULTS_DIR)/8_ghost_status.gds
+		-r $(UTILS_DIR)/def2stream.py > $(LOG_DIR)/$(TNR_ECO_STEM)_gds.log 2>&1 || { tail -20 $(LOG_DIR)/$(TNR_ECO_STEM)_gds.log; exit 1; }
+	test -s $(RESULTS_DIR)/$(TNR_ECO_STEM).gds

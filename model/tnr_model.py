@@ -21,6 +21,10 @@ GHOST_MAX = 65535
 GHOST_LOOP = 13
 GHOST_FREE_QUADS = 4
 
+# Blend weight limit in Q0.6, and the released base's limit, which its bench cases keep
+WEIGHT_LIMIT = 63
+BASE_WEIGHT_LIMIT = 64
+
 RECIPROCAL = [reciprocal(i) for i in range(64)]
 
 # Register map
@@ -178,12 +182,13 @@ def warp_history(history, vectors, quad_rows):
     return history[rows, columns]
 
 
-def filter_frame(raw, vectors, history, bank, loop=GHOST_LOOP):
+def filter_frame(raw, vectors, history, bank, loop=GHOST_LOOP, weight_limit=WEIGHT_LIMIT):
     """Fused quads (K, 256, 4) of one frame and a dict of internal values.
 
     raw is the raster frame, vectors the (block rows, 32) bytes and history the
     history frame as quads. loop changes the ghost feedback length for checks of
-    the test cases only.
+    the test cases only. A weight_limit of BASE_WEIGHT_LIMIT gives the released
+    base's clamp, for writing its bench cases.
     """
     bank.validate()
     quad_rows = QUAD_ROWS_PER_BLOCK_ROW * bank.frame_height
@@ -247,7 +252,7 @@ def filter_frame(raw, vectors, history, bank, loop=GHOST_LOOP):
             term = 0
         else:
             term = ghost[pixel - loop] >> bank.ghost_shift
-        weight = min(64, max(0, rshr(blend_acc[q] - term, bank.blend_shift)))
+        weight = min(weight_limit, max(0, rshr(blend_acc[q] - term, bank.blend_shift)))
         weights[q] = weight
         ghost_terms[q] = term
         for n in range(4):
@@ -404,6 +409,18 @@ def selftest():
     shorter, _ = filter_frame(current, flat_vectors, past, bank, loop=12)
     check("quad 4 has w = 9", internals["weight"].reshape(-1)[4] == 9)
     check("loop length changes the stream", not np.array_equal(shorter, fused))
+
+    print("weight limit")
+    # Zero coefficients give F = X = 1000, and rshr(4096, 6) = 64 is clamped to 63
+    bank = Bank(hist_enable=1, blend_shift=6, b2=[0, 0, 0, 0, 4096])
+    fused, internals = filter_frame(current, flat_vectors, past, bank)
+    check("SHIFTS packs 0x0600", bank.words()[2] == 0x0600)
+    check("weight clamps at 63", np.all(internals["weight"] == 63))
+    check("fused pixels are 1984", np.all(fused == 1984))
+    fused, internals = filter_frame(current, flat_vectors, past, bank,
+                                    weight_limit=BASE_WEIGHT_LIMIT)
+    check("base limit gives w = 64 and 2000", np.all(internals["weight"] == 64)
+          and np.all(fused == 2000))
 
     print("ghost saturation")
     # s[p] = 1000, so with leak 745 the state climbs by 255 and lands on 65535 at p = 256
