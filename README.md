@@ -55,7 +55,7 @@ E11's. The ECO's figures, release
 | clock insertion and slew | sign-off bars | clk 389.5 ps mean at SS (361.3 to 420.0) and 232.1 ps at FF; pclk 442.3 ps and 259.5 ps; clock slew 43.7 ps | signoff-e10, physical targets on E10 (K4) |
 | APB clock | 10 ns | met | signoff-e10 |
 | throughput | at least 995 pixels per 1,000 clocks | 1000 | signoff-e10 (bench) |
-| size | about 48,000 cells, `MAC_UNITS` 26 to 32 | 50,112 synthesised cells with `MAC_UNITS` 26 (55,475 over the units, U1); the plan's estimate was low, see doc/spec.rst, Size | S7 to F5, U1 |
+| size | about 48,000 cells, `MAC_UNITS` 26 to 32; sign-off plans 48,000 and allows 1.5 times it (72,000) | 50,112 synthesised cells with `MAC_UNITS` 26 (55,475 over the units, U1); the plan's estimate was low, see doc/spec.rst, Size | S7 to F5, U1 |
 | utilization | 53% at the start | 53.0% at floorplan, 56.6% routed | S7 to F5, signoff-e10 |
 | outline | 4:1, die at most 27,570 um2 | 318.816 x 81.000 um core, 323.136 x 85.320 um die (27,570 um2) | signoff-e10 (goals) |
 | SLVT share | at most 35% | 8.5% of 58,461 cells | physical targets on E10 (K4) |
@@ -269,10 +269,10 @@ ASAP7 kit is used.
 | `signoff run signoff/tnr.toml --only lock,design,bench` | the bench's twelve runs against the model's streams |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and stitching |
-| `make signoff` | the whole flow to GDS, the base's ECO, a full sign-off run and the project's scripts (loop slack, four-state run, scan shift simulation, physical targets), then the same for the ghost-status ECO |
-| `make eco-source eco-synth eco-layout` | the patched copy of the RTL and bench, its synthesis, and the ghost-status ECO on the base database (`ECO_BASE` names the base's results folder) |
-| `make signoff-eco` | sign-off of the ghost-status ECO (`signoff/tnr_ghost_status.toml`) and the project's scripts on its database |
-| `make eco-handoff` | the hand-off views of the ECO database and the view check |
+| `make signoff` | the whole flow to GDS, the base's ECO, a full sign-off run and the project's scripts (loop slack, four-state run, scan shift simulation, physical targets), then the same for the ghost-status ECO and for the reset-and-weight ECO built on it |
+| `make eco-source eco-synth eco-layout` | the patched copy of the RTL and bench, its synthesis, and the ghost-status ECO on the base database; with `ECO_NAME=reset_weight`, the same for the reset-and-weight ECO on the ghost-status database (`ECO_BASE` names the results folder it starts from) |
+| `make signoff-eco` | sign-off of the ghost-status ECO (`signoff/tnr_ghost_status.toml`, or `signoff/tnr_reset_weight.toml` with `ECO_NAME=reset_weight`) and the project's scripts on its database |
+| `make eco-handoff` | the hand-off views of the ECO database (`ECO_NAME` as above) and the view check |
 | `make handoff` | the hand-off views of the signed-off database in `build/tnr/handoff/`, then the check that reads them (`make handoff-selftest` shows it failing) |
 | `make worst-paths` | the worst setup and hold paths of each mode from the final netlist and sign-off's parasitics |
 | `make synth-units` | a synthesis that keeps the hierarchy, with the cells of each unit |
