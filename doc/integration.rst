@@ -508,6 +508,26 @@ apply:
   group: SS setup +43.5 ps at ``hist_ready``, FF hold +26.1 ps at
   ``raw_data[5]``.
 
+Release 1.2: APB reset and blend weight
+---------------------------------------
+
+Release 1.2 repairs two faults as a second ECO on the release 1.1 database
+(specification, section ECO: APB reset and blend weight). It is database RW2,
+built by ``make signoff`` of commit 266b0fc (run signoff-rw2). Against release
+1.1:
+
+* The pins, the outline, the supplies, the grid, the clock tree and the scan
+  chains do not change, and no cell moves. The ECO adds 8 cells in free sites
+  and routes 17 nets.
+* A transfer that waits out an APB reset now completes on the sixth rising
+  ``pclk`` edge after ``presetn`` rises, with the shadow bank at its defaults
+  and no error from a withdrawn commit (interface, Resets).
+* The blend weight is held to 0 to 63, so a setting that asked for 64 now
+  gives 63.
+* Timing is that of release 1.1 (setup +4.3 ps at SS, hold +8.0 ps at FF, clk
+  skew 58.9 ps at SS). The hand-off views have not been rebuilt from RW2;
+  ``make eco-handoff ECO_NAME=reset_weight`` builds them.
+
 Known limits
 ------------
 

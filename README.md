@@ -21,20 +21,19 @@ synthesised cells with `MAC_UNITS` 26, 6,595 um2 of standard cells and
 6,320 um2 of macros, a 318.816 x 81.000 um core (53.0%, 3.94 to 1) and a
 323.136 x 85.320 um die. The outline is fixed from then on.
 
-**Release 1.1 is commit 2c34df5** (STATUS bit 2, `GHOST_SATURATED`, as a
-functional ECO on the routed base; see Release 1.1 below). One `make signoff
-NUM_CORES=12`, run as one command in a fresh clone of 2c34df5 with `build/`
-linked to an empty folder, built the base from RTL to GDS with its ECO
-threshold step (E12) and then the ghost-status ECO on it (GS9), in
-3 h 33 min 46 s. Both gave SIGNOFF PASS with `--record` and `signoff/pending` empty
-(signoff-e12 for `signoff/tnr.toml`, signoff-gs9 for
-`signoff/tnr_ghost_status.toml`), every project script passed on both
-databases (loop slack, four-state run, scan shift, physical targets), and
-`signoff run signoff/tnr_ghost_status.toml --release` passed on GS9
-(release-1.1). E12 is the same database as E11 (same MD5) with E10's
-figures, and GS9 has the same DEF and netlist as GS8. **Release 1.0** is the earlier database E7,
-signed off by `signoff run --release` with nothing pending (run release-1.0,
-SIGNOFF PASS, 29 checks); see Release 1.0 below.
+**Release 1.2 is commit 266b0fc** (two repairs as a second functional ECO on
+the release 1.1 database; see Release 1.2 below). One `make signoff
+NUM_CORES=12` of 266b0fc, run in a clone made this session from main, built
+and signed off the base (E13, signoff-e13), the ghost-status ECO on it (GS11,
+signoff-gs11) and the reset-and-weight ECO on that (RW2, signoff-rw2), each
+with SIGNOFF PASS, `signoff/pending` empty and every project script passing,
+in 2 h 3 min 51 s. The clone's build folder held the base flow up to the final
+report from its own earlier run of commit 9cd7217 (E13 and GS10, whose flow
+inputs 266b0fc does not change), so make redid only the ECO stages and every
+sign-off run; the base was not rebuilt from an empty folder at 266b0fc.
+`signoff run signoff/tnr_reset_weight.toml --release` passed on RW2 with
+30 checks (release-1.2). **Release 1.1** is commit 2c34df5 (GS9, release-1.1) and
+**release 1.0** the database E7 (release-1.0); see their sections below.
 
 ## Targets and results
 
@@ -134,8 +133,10 @@ saturation status) lays down:
   the new cells, with every other routed net held as it is. The router's
   check and sign-off's routing check then judge the whole block; a marker that
   either finds is repaired in a route session of its own
-  (`flow/scripts/eco_ghost_rounds.sh`, `eco_ghost_repair.tcl`), and the round
-  that passes both is filled, written and extracted (`eco_ghost_finish.tcl`).
+  (`flow/scripts/eco_ghost_rounds.sh`, `eco_ghost_repair.tcl` at 2c34df5,
+  now `eco_rounds.sh` and `eco_repair.tcl` for both ECOs), and the round that
+  passes both is filled, written and extracted (`eco_ghost_finish.tcl`, now
+  `eco_finish.tcl`).
 * `signoff/tnr_ghost_status.toml` signs the result off with the same locked
   limits, equivalence against the patched synthesis, the base database frozen
   (ports, pin order, outline, placement, clock tree; the three new sinks
@@ -184,15 +185,109 @@ Not checked, and why:
   antennas, the chip-level runs) are left out for the same reasons.
 
 
+## Release 1.2
+
+Release 1.2 repairs two faults of release 1.1, both in the frozen RTL of the
+laid-out block, so they are made together as a functional ECO on the release
+1.1 database, as doc/spec.rst (ECO: APB reset and blend weight) lays down:
+
+* A transfer that waits out an APB reset whose `presetn` is low across one
+  rising `pclk` edge completed before the shadow bank was cleared, so a read
+  returned the old value and a write was refused on the acknowledge of the
+  commit that the reset withdrew. `respond` is now also masked by
+  `shadow_reset`, and a waiting transfer completes on the sixth rising `pclk`
+  edge after `presetn` rises, whatever the reset's length
+  (doc/interface.rst, Resets).
+* The blend weight reached 64, which Q0.6 cannot hold. The weight requantiser,
+  the interface's formula and the model now hold it to 0 to 63.
+
+How it is built:
+
+* `rtl/`, `tb/` and the ghost-status patches stay as they are. The changes
+  are `eco/reset_weight/rtl.patch` and `bench.patch`, applied after the
+  ghost-status patches by `make eco-source ECO_NAME=reset_weight`. The bench
+  patch adds the tests `apb_reset_short` and `weight_limit` and reads its
+  cases from `tests/cases/reset_weight`, which `model/gen_cases.py` writes
+  with the weight held to 63 beside the base's unchanged set. Both tests fail
+  without the RTL fix and pass with it (B4, B5).
+* `flow/scripts/eco_reset_weight.tcl` adds 8 cells to the ghost-status
+  database in free sites with every other cell locked: an AND2 that gates
+  `apb_sel` with the inverted `shadow_reset`, six OR2 gates that fold the
+  weight's bit 6 into bits 0 to 5, and a tie cell on the D of the weight's
+  top flip-flop. No cell is removed or moved and no flip-flop is added, so the
+  clock tree and the scan chains stay as they are. The 17 new and changed
+  nets are routed with every other net held, and the route rounds of the
+  ghost-status ECO (`eco_rounds.sh`, `eco_repair.tcl`, `eco_finish.tcl`) close
+  it.
+* `signoff/tnr_reset_weight.toml` signs the result off with the same locked
+  limits, equivalence against the patched synthesis, the ghost-status
+  database frozen (ports, pin order, outline, placement, clock tree) and the
+  ECO's own goals (at most 8 cells added, none removed or moved, at most 17
+  nets routed).
+
+Figures beside release 1.1. RW2 is the ECO of the release build (commit
+266b0fc); RW1, the same stage run earlier at three threads on GS10, gave the
+same DEF and netlist (MD5), and GS11 the same DEF and netlist as GS10 and as
+GS8 (netlist MD5 `77a81f55...`). E13's `7_eco.odb` is the same after make redid
+the ECO threshold step.
+
+| figure | release 1.1 (GS11, signoff-gs11) | release 1.2 (RW2, signoff-rw2) |
+|---|---|---|
+| verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks; record and lock not applicable in the clone) |
+| setup at SS, TT, FF (func) | +4.3, +167.3, +226.5 ps | +4.3, +167.3, +226.5 ps |
+| hold (worst, FF) | +8.0 ps | +8.0 ps |
+| clk skew at SS, FF (physical targets) | 58.9, 45.7 ps | 58.9, 45.7 ps |
+| port registers beyond 30 ps | 0 (worst +23.8 ps SS, +24.7 ps FF) | 0 (the same) |
+| integrator loop at SS, 13-step loop, loop hold | +41.3, +28.4, +68.7 ps | +41.3, +28.4, +69.4 ps |
+| loops at FF | +405.9, +403.7, hold +29.2 ps | +405.9, +403.7, hold +29.7 ps |
+| synthesised cells (sign-off's count, logic cells) | 50,142 (47,106) | 50,678 (47,584) of 72,000 allowed |
+| placed cells | 58,469 | 58,477: 8 added, 0 removed, 0 moved |
+| nets routed by the ECO | 34 | 17 (goal at most 17) |
+| router and DRC markers | 0, 0 | 0, 0 (round 1 passed both checks) |
+| scan chains | 1,089 to 1,091 | unchanged, shift passes on all eight |
+| static drop, power | 2.16%, 40.5 mW | 2.16%, 40.5 mW |
+| bench, coverage, mutants | 12 runs, 100%, 26 of 30 and 19 of 20 | 12 runs with the two new tests, 100% (728 lines, 327 branches), 26 of 30 and 19 of 20 |
+
+Not checked, and why:
+
+* the repair of the APB reset relies on the core dropping the acknowledge of a
+  withdrawn commit within one `pclk` period; the margin is derived in
+  doc/spec.rst (about 6 ns at the rated clocks) and shown by the bench at the
+  rated clocks only;
+* the checks named under releases 1.0 and 1.1 (SRAM model, views, ATPG,
+  antennas, the chip-level runs, DRC by sample) are left out on RW2 for the
+  same reasons.
+
 ## What is closed and what is open
 
-The figures below come from the release build of 2c34df5 (E12, signoff-e12,
-GS9, signoff-gs9, release-1.1, H2) and the runs GS8, signoff-gs8, X3, D1 to
-D6 and CI1 to CI4 named with them (runs/README.rst).
+The figures below come from the release build of 266b0fc (E13, signoff-e13,
+GS11, signoff-gs11, RW2, signoff-rw2, release-1.2), the runs B4, B5, RW1,
+X4 and CI5 named with it, and, for release 1.1, the release build of
+2c34df5 and its runs (runs/README.rst).
 
 Closed:
 
-* release 1.1: one `make signoff NUM_CORES=12` in a fresh clone of 2c34df5
+* release 1.2: one `make signoff NUM_CORES=12` of 266b0fc built and signed
+  off the base (signoff-e13), the ghost-status ECO (GS11, signoff-gs11) and
+  the reset-and-weight ECO (RW2, signoff-rw2), every one SIGNOFF PASS with
+  `signoff/pending` empty and every project script passing, in 2 h 3 min
+  51 s, and `signoff run signoff/tnr_reset_weight.toml --release` passed on
+  RW2 with 30 checks, nothing pending (release-1.2). The build folder carried the base flow of the same clone's earlier run
+  (E13, GS10 at 9cd7217), which 266b0fc leaves unchanged; it was not an empty
+  folder;
+* the two repairs: `respond` masked by `shadow_reset` and the blend weight held
+  to 63, with the interface's Resets text and formula, the model and a second
+  case set; the new bench tests fail without the RTL fix and pass with it
+  (B4, B5), and the ECO's bench, coverage (100%) and mutants (26 of 30, 19 of
+  20) pass in sign-off and in CI (CI5);
+* the ECO's layout: 8 cells added, none removed or moved, 17 nets routed, 0
+  router markers, routing, DRC and LVS pass in round 1, equivalence with the
+  patched synthesis and the frozen ghost-status database pass, timing,
+  loops, skew and port registers as in release 1.1 (signoff-rw2, RW1);
+* the size bar: sign-off plans the requirements' 48,000 cells and allows
+  72,000; the base's 50,103 and the ECO's 50,678 synthesised cells (sign-off's
+  count) are within it;
+* release 1.1 (its own records): one `make signoff NUM_CORES=12` in a fresh clone of 2c34df5
   with an empty build folder built and signed off the base (E12, signoff-e12)
   and the ECO (GS9, signoff-gs9), both SIGNOFF PASS with `signoff/pending`
   empty and every project script passing, in 3 h 33 min 46 s; `signoff run
@@ -230,19 +325,33 @@ Open:
 
 * the base's ECO stage keeps its threshold step; the ghost-status method has
   not been tried as the base's repair step;
-* the margins are thin: clk skew 58.7 ps (ECO 58.9 ps) against 60 ps at SS,
-  setup +4.3 ps at SS and hold +8.9 ps (ECO +8.0 ps);
+* the margins are thin: clk skew 58.7 ps (ECOs 58.9 ps) against 60 ps at SS,
+  setup +4.3 ps at SS and hold +8.9 ps (ECOs +8.0 ps);
 * the views carry no on-chip variation and one clock-to-output table per
   output, so margins at the ports come from sign-off (V1);
 * the DRT-1231 retry of the base's ECO stage has not been exercised;
 * one control-logic mutant is decided differently from run to run (20 of 20 in
   signoff-e5 and in CI1's base run, 19 of 20 in signoff-e7, signoff-e11,
-  signoff-e12 and signoff-gs9, same RTL and bench): mutant 109, the
+  signoff-e12, signoff-gs9, signoff-e13, signoff-gs11 and signoff-rw2, same
+  RTL and bench): mutant 109, the
   read-request survivor that changes nothing at the ports (M3);
-* CI took 25 min 48 s, 25 min 33 s and 23 min 47 s at three threads beside
-  other runs (CI2, CI3, CI4) and 18 min 13 s beside one rebuild (CI1),
-  against an aim of 20 minutes; its longest step is the flow to global
-  placement (777 s in CI1, 1,020 s in CI4);
+* CI took 30 min 53 s at three threads beside a twelve-thread detailed route
+  (CI5, with the second ECO's bench, coverage and mutants), and 18 to 26 min
+  before (CI1 to CI4), against an aim of 20 minutes; its longest track is the
+  flow to global placement with the early sign-off and floorplan checks
+  (1,853 s in CI5), and the function track beside it took 860 s;
+* the release build of 1.2 reused the base flow of its own clone's earlier run
+  instead of starting from an empty build folder, to fit the time; every
+  sign-off run and both ECO stages ran again in it;
+* hand-off views of RW2 (`make eco-handoff ECO_NAME=reset_weight`) were not
+  built; H2's views of GS9 describe a layout whose ports and timing RW2 keeps,
+  but they were not regenerated or checked on RW2;
+* DRC on RW2 is sign-off's sample only, which reaches the select gate at most
+  at a window's edge and misses the clamps and the tie (207.6 to 211.1,
+  6.2 to 8.1 um); a second sample with `--seed 1` (D7) was stopped unfinished;
+* the repair of the APB reset rests on a margin of about 6 ns at the rated
+  clocks (doc/spec.rst, ECO: APB reset and blend weight), shown by the bench at
+  the rated clocks only;
 * size: 50,112 synthesised cells with `MAC_UNITS` 26, above the plan's 48,000
   at the bottom of the allowed range; nothing was padded or cut.
 
