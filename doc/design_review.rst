@@ -54,7 +54,7 @@ First review
      - Each line-buffer macro keeps a read rotation and a write rotation.
      - ``workload``, ``heights``
    * - DR-8
-     - A vector source that needs a block row's raw pixels first deadlocks if its vectors come later than about 1,500 clocks.
+     - A vector source that needs a block row's raw pixels first deadlocks if its vectors come later than 1,540 clocks.
      - moderate
      - The vector buffer takes block row b+1 once block row b is in use, and the interface states the deadline.
      - ``vectors`` (late vectors, throughput loss printed)
@@ -199,5 +199,5 @@ older one.
    * - RW-3
      - The repair relies on the core dropping the acknowledge of a withdrawn commit within one ``pclk`` period.
      - moderate
-     - The specification derives the margin (four ``clk`` cycles, 3.6 ns against 10 ns) and the ``clk`` period at which it would be gone.
+     - The interface allows ``clk`` a period of at most 2 ns while ``pclk`` runs at 10 ns, and the specification derives the margin (four ``clk`` periods, 3.6 ns at 889 ps and 8 ns at 2 ns, against 10 ns).
      - ``apb_reset_short`` (case of a taken commit) and sign-off's crossings check

@@ -182,11 +182,13 @@ Clocks
 ------
 
 ``clk`` runs at 889 ps and ``pclk`` at 10 ns, with no phase relation between
-them. Both pins are on the west edge. The ``clk`` pin feeds the root buffer of
-its tree at the centre of the block, so registers at both ends see about the
-same insertion delay. The ``pclk`` tree is delayed at its root so that its mean
-arrival is no earlier than that of ``clk``, because the test modes time both
-clocks together.
+them. ``clk`` must run with a period of at most 2 ns while ``pclk`` runs at
+10 ns, and neither clock may stop in ``func``: the handshakes across the two
+domains hold only while ``clk`` is clearly the faster clock. Both pins are on
+the west edge. The ``clk`` pin feeds the root buffer of its tree at the centre
+of the block, so registers at both ends see about the same insertion delay. The
+``pclk`` tree is delayed at its root so that its mean arrival is no earlier
+than that of ``clk``, because the test modes time both clocks together.
 
 The insertion delays below were measured by ``scripts/physical_targets`` in
 run |checks|, from the clock pin to the register clock pins, with a
@@ -272,14 +274,14 @@ a two-flop synchroniser (``u_core_reset`` and ``u_apb_reset``) built from plain
 flip-flops, and the reset beyond it is synchronous. No flip-flop in the block
 has an asynchronous reset.
 
-A reset acts from the third edge of its clock after the pin falls until the
-third edge after it rises, and the port outputs follow one clock later. Its
-clock must run while it is asserted and for three clocks after the release. A
-reset pulse that spans no rising edge of its clock is lost. Until the reset has
-acted the port outputs are unknown, so ignore ``raw_ready``, ``mv_ready``,
-``hist_ready``, ``fused_valid`` and ``fused_sof`` until ``rst_n`` has been low
-for four ``clk`` cycles, and ``apb_ready`` and ``apb_slverr`` until
-``presetn`` has been low for four ``pclk`` cycles.
+A reset's clock must run while it is asserted and for three clocks after the
+release. A reset pulse that spans no rising edge of its clock is lost, and one
+that spans one rising edge or more resets its domain fully. The edges at which
+each port follows a reset are given once, in the interface description, section
+Resets. Before a reset reaches the ports their outputs are unknown, so ignore
+``raw_ready``, ``mv_ready``, ``hist_ready``, ``fused_valid`` and ``fused_sof``
+until ``rst_n`` has been low for four ``clk`` cycles, and ``apb_ready`` and
+``apb_slverr`` until ``presetn`` has been low for four ``pclk`` cycles.
 
 Bring up each instance in this order:
 
@@ -294,18 +296,19 @@ Bring up each instance in this order:
 **Core reset alone.** The pipeline, the buffer pointers, the vector buffer, the
 ghost state and the output FIFO are cleared, and the active bank returns to its
 defaults until the next commit. ``raw_ready``, ``mv_ready``, ``hist_ready`` and
-``fused_valid`` stay low while the reset acts. The APB registers keep their
+``fused_valid`` are held low through the reset. The APB registers keep their
 values, and a pending commit is taken as soon as the reset ends. Each input port
 then discards transfers until one that carries its start marker, so all three
 sources must abandon their streams and restart at the first transfer of a
 frame. A source that does not restart leaves the ports a frame apart.
 
 **APB reset alone.** A pending commit is withdrawn first, and the shadow bank
-returns to its defaults two ``pclk`` cycles later. ``apb_ready`` stays low
-until then, so a transfer started meanwhile waits a few cycles and then
-completes. The core goes on with its active bank, which holds either the old
-settings or the whole shadow bank from before the reset, never a mix. Commit
-again after an APB reset if software cannot tell whether the commit was made.
+returns to its defaults two ``pclk`` cycles later. ``apb_ready`` is held low
+through the reset, and a transfer started meanwhile waits and completes after
+the shadow bank has been cleared. The core goes on with its active bank, which
+holds either the old settings or the whole shadow bank from before the reset,
+never a mix. Commit again after an APB reset if software cannot tell whether
+the commit was made.
 
 Test modes
 ----------

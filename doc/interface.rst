@@ -67,7 +67,7 @@ port that starts or ends a transfer is registered inside the block.
      - in
      - 1
      -
-     - core clock, 889 ps
+     - core clock, 889 ps; ``clk`` must run with a period of at most 2 ns while ``pclk`` runs at 10 ns, and neither clock may stop in ``func``
    * - ``rst_n``
      - in
      - 1
@@ -137,7 +137,7 @@ port that starts or ends a transfer is registered inside the block.
      - in
      - 1
      -
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns, asynchronous to ``clk``; ``clk`` must run with a period of at most 2 ns while ``pclk`` runs at 10 ns, and neither clock may stop in ``func``
    * - ``presetn``
      - in
      - 1
@@ -181,20 +181,21 @@ With every source always valid and the sink always ready, the block accepts one
 raw pixel every clock and delivers one fused pixel every clock, apart from the
 clocks that a commit costs at a frame end (about 40). In that steady state the
 line buffer absorbs at least 450 clocks of stall on the fused port, or of late
-vectors or history, before ``raw_ready`` falls. The history port accepts up
-to one quad a clock while its band has room, so it runs ahead again after a stall.
-The vector port accepts the vectors of block row b+1 once the first quad of block
-row b has been issued.
+vectors or history, before ``raw_ready`` falls. Stalls and commits draw on the
+same 450 clocks, which the line buffer regains only while the raw source pauses.
+The history port accepts up to one quad a clock while its band has room, so it
+runs ahead again after a stall. The vector port accepts the vectors of block row
+b+1 once the first quad of block row b has been issued.
 
 A quad is issued only when its neighbours, its vectors and its history are in
 the block. The following deadlines keep ``raw_ready`` high. If they are missed,
-the line buffer first absorbs about 500 clocks of delay, then ``raw_ready`` falls
-until they are met, and nothing is lost.
+the line buffer first absorbs at least 450 clocks of delay, then ``raw_ready``
+falls until they are met, and nothing is lost.
 
-* The 32 vectors of block row b must have arrived within about 1,500 clocks after
+* The 32 vectors of block row b must have arrived within 1,540 clocks after
   the first raw pixel of block row b.
 * History quad row k+1 (or the frame's last quad row) must be complete before quad
-  row k can be issued, which is about 1,500 clocks after quad row k starts to
+  row k can be issued, that is within 1,540 clocks after quad row k starts to
   arrive on the raw port.
 
 A source that computes vectors from the same frame's raw pixels must therefore
@@ -377,7 +378,8 @@ because its vectors or its history had not arrived, and stay set until a core
 reset. A quad waits for its history even in a frame with history disabled, so
 ``HISTORY_WAIT`` can be set then too. FRAME_COUNT returns to 0 at a core reset.
 It crosses into the ``pclk`` domain in Gray code, so a read may lag the core by a
-few clocks.
+few clocks. A FRAME_COUNT read whose access cycle starts at e3 after a core reset
+(section Ghost saturation status) can return any value.
 
 Ghost saturation status
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,7 +449,8 @@ write changes nothing:
 * a write to the shadow bank or to COMMIT while a commit is pending;
 * a write to FRAME_HEIGHT whose bits 7:0 are 0.
 
-A write of 0 to COMMIT does nothing and is not an error. ``apb_rdata`` and
+A write of 0 to COMMIT does nothing, and is an error only while a commit is
+pending. ``apb_rdata`` and
 ``apb_slverr`` are defined only while ``apb_ready`` is high, and ``fused_data``
 and ``fused_sof`` only while ``fused_valid`` is high.
 
@@ -474,9 +477,11 @@ Where requests meet
      - outcome
    * - APB write to the shadow bank while a commit is pending
      - refused with ``apb_slverr``; the shadow bank keeps its value
-   * - COMMIT written while the core is in mid-frame
+   * - COMMIT written after the first fused pixel of a frame has been transferred
+       and before its last raw pixel has
      - the current frame finishes with the old settings; the next one uses the new
-   * - COMMIT written near a frame end
+   * - COMMIT written at any other time (from the transfer of a frame's last raw
+       pixel to that of the next frame's first fused pixel)
      - the copy is made at that frame end or at the next one; the order is free,
        and COMMIT reads 1 until it is made
    * - history write and warped read of one history macro
@@ -499,20 +504,24 @@ Resets
 ------
 
 Each reset is synchronised inside the block, and its domain's clock must run
-while it is asserted and for three clocks after it is released. The reset acts
-from the third clock after its pin falls until the third clock after it rises,
-and the port outputs follow one clock later.
+while it is asserted and for three clocks after it is released. A pulse that
+spans no rising edge of its clock is lost. A pulse that spans one rising edge or
+more resets its domain fully. The edges at which each port follows a reset are
+given below, once per port.
 
 **Core reset alone** (``rst_n`` low). The pipeline, the buffer pointers, the
 vector buffer, the ghost state and the output FIFO are cleared. ``raw_ready``,
-``mv_ready``, ``hist_ready`` and ``fused_valid`` stay low while the reset acts.
-The active bank returns to its defaults and keeps them until the next commit.
-The APB side keeps its registers, and a pending commit is taken as soon as the
-reset has ended. After the reset each input port accepts and discards transfers
-until one that carries its start marker, which becomes the first transfer of a
-frame. All three sources must therefore abandon their streams at a core reset and
-restart at the first transfer of the same frame. A source that does not restart
-leaves the ports a frame apart for good.
+``mv_ready``, ``hist_ready`` and ``fused_valid`` are held low from the third
+rising ``clk`` edge after ``rst_n`` falls, and the three ready outputs until the
+third rising edge after it rises, so an input transfer completes on the fourth
+edge after the rise at the earliest. The active bank returns to its defaults and
+keeps them until the next commit. The APB side keeps its registers, and a
+pending commit is taken as soon as the reset has ended. After the reset each
+input port accepts and discards transfers until one that carries its start
+marker, which becomes the first transfer of a frame. All three sources must
+therefore abandon their streams at a core reset and restart at the first
+transfer of the same frame. A source that does not restart leaves the ports a
+frame apart for good.
 
 **APB reset alone** (``presetn`` low). A pending commit is withdrawn first, and
 the shadow bank returns to its defaults two ``pclk`` cycles later. The core goes
@@ -529,6 +538,6 @@ formed after the shadow bank has been cleared and after the acknowledge of the
 withdrawn commit has returned low. A read of the shadow bank therefore returns
 the defaults, COMMIT reads 0, and a write to the shadow bank or to COMMIT is not
 refused for a pending commit. The acknowledge falls within four ``clk`` periods
-of the withdrawal, which is well inside one ``pclk`` period at the rated clocks.
+of the withdrawal, which is inside one ``pclk`` period for every allowed ``clk``.
 A transfer whose access phase starts one edge earlier completes on the next
 edge as usual, before the shadow bank is cleared.

@@ -24,7 +24,7 @@ Fixed names
    * - sign-off level and top module
      - ``tnr`` and ``tnr_top``
    * - sizing parameter
-     - ``MAC_UNITS``, default 28, legal 26 to 32
+     - ``MAC_UNITS``, default 26, legal 26 to 32
    * - core and APB clocks
      - ``clk`` (889 ps in ``func``) and ``pclk`` (10 ns, asynchronous)
    * - resets
@@ -272,11 +272,13 @@ No flip-flop has an asynchronous reset, because the ASAP7 scan flip-flop has
 none. Every clock gate's enable includes its domain's reset, so a reset reaches
 every gated register.
 
-An APB reset clears the commit request first and the shadow bank two ``pclk``
-cycles later. The core copies only while its synchronised request is high, and
-that request falls within two ``clk`` cycles (under 2 ns), well before the shadow
-bank starts to change 20 ns later. The active bank therefore never takes a mix of
-old and default settings.
+``clk`` must run with a period of at most 2 ns while ``pclk`` runs at 10 ns, and
+neither clock may stop in ``func``. The handshakes across the two domains rest on
+``clk`` being clearly the faster clock. An APB reset clears the commit request
+first and the shadow bank two ``pclk`` cycles later. The core copies only while
+its synchronised request is high, and that request falls within three ``clk``
+periods (6 ns), well before the shadow bank changes 20 ns later. The active bank
+therefore never takes a mix of old and default settings.
 
 Scan and clock gating
 ---------------------
@@ -672,12 +674,14 @@ also masked by ``shadow_reset``, so that a transfer that waits out an APB reset
 completes only after the shadow bank has been cleared. By then the
 acknowledge of a commit that the reset withdrew has returned low as well.
 ``preset`` clears ``commit_request`` on its first edge, the core drops
-``commit_ack`` at most four ``clk`` cycles later (two synchroniser stages, one
-register and the clock-to-output, 3.6 ns at 889 ps), which is inside one
-``pclk`` period, and the low acknowledge passes the two ``pclk`` stages on the
-same edge as ``shadow_reset`` falls. The margin is about 6 ns at the rated
-clocks (``clk`` 889 ps, ``pclk`` 10 ns), and it would be gone with a ``clk``
-period above about 2.5 ns. In ``tnr_pipeline`` the weight
+``commit_ack`` at most four ``clk`` periods later (two synchroniser stages, one
+register and the clock-to-output: 3.6 ns at 889 ps, 8 ns at the slowest
+allowed ``clk`` of 2 ns), which is inside one ``pclk`` period for every allowed
+``clk``, and the low acknowledge passes the two ``pclk`` stages on the same edge
+as ``shadow_reset`` falls. The margin is about 6 ns at the rated clocks
+(``clk`` 889 ps, ``pclk`` 10 ns) and about 2 ns at a 2 ns ``clk``; with a
+``clk`` period above about 2.5 ns it would be gone, which the limit of 2 ns on
+``clk`` (section Clock domains and resets) rules out. In ``tnr_pipeline`` the weight
 requantiser's limit falls from 64 to 63, so the blend weight stays within
 Q0.6.
 

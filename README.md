@@ -54,7 +54,7 @@ E11's. The ECO's figures, release
 | clock insertion and slew | sign-off bars | clk 389.5 ps mean at SS (361.3 to 420.0) and 232.1 ps at FF; pclk 442.3 ps and 259.5 ps; clock slew 43.7 ps | signoff-e10, physical targets on E10 (K4) |
 | APB clock | 10 ns | met | signoff-e10 |
 | throughput | at least 995 pixels per 1,000 clocks | 1000 | signoff-e10 (bench) |
-| size | about 48,000 cells, `MAC_UNITS` 26 to 32; sign-off plans 48,000 and allows 1.5 times it (72,000) | 50,112 synthesised cells with `MAC_UNITS` 26 (55,475 over the units, U1); the plan's estimate was low, see doc/spec.rst, Size | S7 to F5, U1 |
+| size | about 48,000 cells, `MAC_UNITS` 26 to 32; sign-off plans 48,000 and allows 1.5 times it (72,000) | 50,112 synthesised cells with `MAC_UNITS` 26 (55,475 over the units, U1); the plan's estimate was low, see doc/spec.rst, Size. Sign-off's count against the 72,000-cell bar: 50,103 (base), 50,142 (ghost-status ECO) and 50,678 (reset-and-weight ECO) | S7 to F5, U1; signoff-e13, signoff-gs11, signoff-rw2 |
 | utilization | 53% at the start | 53.0% at floorplan, 56.6% routed | S7 to F5, signoff-e10 |
 | outline | 4:1, die at most 27,570 um2 | 318.816 x 81.000 um core, 323.136 x 85.320 um die (27,570 um2) | signoff-e10 (goals) |
 | SLVT share | at most 35% | 8.5% of 58,461 cells | physical targets on E10 (K4) |
@@ -252,8 +252,8 @@ Not checked, and why:
 
 * the repair of the APB reset relies on the core dropping the acknowledge of a
   withdrawn commit within one `pclk` period; the margin is derived in
-  doc/spec.rst (about 6 ns at the rated clocks) and shown by the bench at the
-  rated clocks only;
+  doc/spec.rst (about 6 ns at the rated clocks, about 2 ns at the slowest
+  allowed `clk` of 2 ns) and shown by the bench at the rated clocks only;
 * the checks named under releases 1.0 and 1.1 (SRAM model, views, ATPG,
   antennas, the chip-level runs, DRC by sample) are left out on RW2 for the
   same reasons.
@@ -350,8 +350,9 @@ Open:
   at a window's edge and misses the clamps and the tie (207.6 to 211.1,
   6.2 to 8.1 um); a second sample with `--seed 1` (D7) was stopped unfinished;
 * the repair of the APB reset rests on a margin of about 6 ns at the rated
-  clocks (doc/spec.rst, ECO: APB reset and blend weight), shown by the bench at
-  the rated clocks only;
+  clocks and about 2 ns at the slowest allowed `clk` (a period of at most 2 ns
+  while `pclk` runs at 10 ns, doc/interface.rst, Ports; doc/spec.rst, ECO: APB
+  reset and blend weight), shown by the bench at the rated clocks only;
 * size: 50,112 synthesised cells with `MAC_UNITS` 26, above the plan's 48,000
   at the bottom of the allowed range; nothing was padded or cut.
 
